@@ -1,0 +1,1055 @@
+================================
+Mesite-TLM design specification
+================================
+
+Mesite-TLM is the statistics and link-health telemetry engine of one 64-link
+quadrant of the fabric switch. It counts bytes and packets for each egress
+link and class, builds occupancy histograms for each link, accumulates six
+kinds of link-status pulses for each link, and exports a time-stamped copy
+of all byte and packet counters on every epoch tick while counting goes on.
+The block is flat, runs at 1.125 GHz (888.9 ps) on ASAP7, and holds about
+50,000 standard cells and 20 SRAM macros.
+
+Formats, registers and the behaviour at the ports are given in the
+interface specification. This document describes how the block produces
+that behaviour and derives its sizes, bounds and margins.
+
+Design
+======
+
+Data flow
+---------
+
+Four event lanes enter at the west edge. Each lane registers its event with
+the current epoch bit, and the crossbar steers it by ``link[1:0]`` into one
+of 16 two-entry queues, one for each lane and bank. Each of the four counter
+banks arbitrates among its four queue heads, management and its snapshot
+sweeper, and applies one operation per cycle to its byte and packet macros.
+On a cut, each bank also copies its 128 entries into its own snapshot store,
+from which the export formatter builds the export packet.
+
+Four sample lanes feed four histogram units directly, since sample lane
+``i`` carries only links ``16i`` to ``16i+15``. The 384 link-status pulses
+from the north edge go into pre-counters in four link-status groups, which
+flush them round-robin into their macros. Management parses the ingress
+packets, routes counter, histogram and link-status operations to their
+units, keeps the registers, and queues the responses. The egress merges
+responses and export packets. The timestamp unit captures the time of day
+in ``ts_clk`` and hands each tick to ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 30 38
+
+   * - Unit
+     - Instances
+     - Macros
+     - Job
+   * - Event lane
+     - 4
+     -
+     - Register the event with its epoch bit
+   * - Sample lane
+     - 4
+     -
+     - Register the sample
+   * - Crossbar
+     - 1
+     -
+     - 16 queues of two entries, one for each lane and bank
+   * - Counter bank
+     - 4
+     - 2 x ``fakeregfile_128x64``
+     - Arbitration, read-modify-write with the pending-update cache,
+       copy-on-write and sweep into the snapshot
+   * - Snapshot store
+     - 4
+     - 1 x ``fakeram_256x64``
+     - Epoch copy of one bank, bytes in word ``{0, entry}`` and packets in
+       ``{1, entry}``
+   * - Histogram
+     - 4
+     - 1 x ``fakeregfile_128x64``
+     - Binning and read-modify-write of one sample lane's 16 links
+   * - Link-status group
+     - 4
+     - 1 x ``fakeregfile_64x64``
+     - 96 pre-counters of 16 links and their flush
+   * - Export formatter
+     - 1
+     -
+     - Cut decision, store reads, export packet, egress merge
+   * - Management
+     - 1
+     -
+     - Parser, registers, operation routing, response queue
+   * - Status register
+     - 1
+     -
+     - Sticky bits and enables, on an ungated clock
+   * - Timestamp
+     - 1
+     -
+     - ToD capture in ``ts_clk`` and the crossing to ``core_clk``
+
+Macros, clock gates and synchronizers sit behind wrappers
+(``tlm_rf128x64_ram``, ``tlm_rf64x64_ram``, ``tlm_sp256x64_ram``,
+``tlm_clock_gate``, ``tlm_sync``, ``tlm_reset_sync``). The macro models read
+synchronously, return data in the cycle after the read edge, and return the
+old data when a read and a write of one address share an edge. Their
+contents are unknown after power-up, so no unit relies on them before it has
+written them.
+
+Cycle numbering
+---------------
+
+Cycles count from the cycle in which an item is valid at its port, which is
+cycle 0. "Granted in cycle G" means the arbiter picks the operation in cycle
+G and the macro read address is taken at the edge that ends G.
+
+Event path and counter banks
+============================
+
+Lane and crossbar
+-----------------
+
+An event is registered at the end of cycle 0 together with the epoch bit
+that holds in that cycle. In cycle 1 the crossbar writes it into queue
+(lane, ``link[1:0]``) with its entry ``{link[5:2], class}``. It is a queue
+head from cycle 2 on. An event that finds its queue full is dropped, and the
+bank's QUEUE_OVERFLOW_COUNT and the queue_overflow status event record it. A
+full queue still takes an event in a cycle in which its head is granted.
+
+Bank pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - lane
+     - Event and epoch bit registered
+   * - 1
+     - crossbar
+     - Written into queue (lane, bank)
+   * - 2+w
+     - grant
+     - Arbiter picks one operation. The copied map is read and set, a copy
+       slot is taken if needed, and the read address goes to both macros.
+       The macros and the entry's valid bit are sampled at the edge that
+       ends this cycle.
+   * - 3+w
+     - read
+     - Macro data returns and is masked by the sampled valid bit. The entry
+       is compared with the operation in the add stage and with the cache.
+   * - 4+w
+     - add
+     - The old value is chosen and the increments are added. The result is
+       registered and entered into the cache. A copy value goes to the
+       snapshot writer.
+   * - 5+w
+     - write
+     - Both macros are written and the entry's valid bit is set.
+
+Here ``w`` is the wait at the queue head. Management operations and sweeps
+use the same stages from their grant. A read or read-clear returns its value
+(the value before the clear) in the cycle after its add stage.
+
+An event adds ``byte_increment`` (its byte count) to the byte counter and 1
+to the packet counter. ``byte_increment`` is the one signal through which
+the byte count enters the adder. The drop flag travels with the event to the
+add stage, where it increments DROPPED_CELLS.
+
+Pending-update cache
+--------------------
+
+A read taken at the edge that ends cycle G misses the writes of the three
+operations granted in G-1, G-2 and G-3, whose writes land at the ends of
+G+2, G+1 and G. It also misses the valid bits that those writes set. The
+bank covers them as follows:
+
+* The operation granted in G-1 is in the add stage while G's operation is in
+  the read stage. The entries are compared then, and in the next cycle the
+  previous-result register feeds the adder directly. This loop (previous
+  result, select, 64-bit add, result register) is the one path that must
+  close in one cycle.
+* The cache holds the last ``PENDING_ENTRIES`` results with their entries,
+  newest first. The hit is found in the read stage and its data is taken in
+  the add stage, from the cache as it stands then.
+
+Only operations that change a counter (events and read-clears) write the
+macros, and only their results enter the previous-result register and the
+cache. Reads and sweeps do neither. The cache shifts once for each result,
+not once a cycle.
+
+Three entries are the minimum. By the add stage of G the cache has taken
+the result of G-1 as well, so it must still hold G-3 in its third position.
+The pipeline model fails with two entries, on the grants X, X, read-clear
+Y, Y, X, where the last X needs the result of the second X after two
+results of Y have pushed it out. Registering the hit data in the read stage would
+need only two entries, but it adds a 112-bit register and is not used. More
+entries hold only results that the macros already show. They cost area
+(about 360 cells an entry in each bank) but no throughput. The newest match
+wins.
+
+Each entry has a valid bit in flops, cleared by reset. Macro data of an
+entry whose valid bit is clear is taken as zero, so counting starts in the
+first cycle after reset without a sweep of the macros.
+
+Arbitration
+-----------
+
+Each bank grants one operation a cycle, in this order:
+
+#. Old-epoch queue heads, round-robin over the lanes. While one is left,
+   nothing else is granted.
+#. A forced grant. When events have won three grants in a row while a
+   management operation or an overdue sweeper waited, the next grant goes to
+   the overdue sweeper, or else to management.
+#. Events, round-robin over the four lanes.
+#. A management operation.
+#. A sweep.
+
+An operation that needs a copy slot is not eligible while no slot is free to
+it (see `Copy slots`_). A read-clear is not eligible from the cut until the
+sweeper's start condition holds, and a clear-all not until the bank's copy
+is complete (see `Snapshot`_). The round-robin pointer moves past the winner
+only, and a forced grant leaves it alone.
+
+Management is not one of the round-robin requesters. If it were, an overdue
+sweep and a management read could take the two grants ahead of a pair of
+events, and the second event would wait three cycles.
+
+Under the traffic rule a bank never grants events in three cycles in a row,
+because a run of three would need three events to arrive within four
+cycles. Forced grants therefore occur only outside the rule, and a
+management operation that needs no copy slot and is not held waits at most
+two cycles. Outside the rule it waits for at most three event grants at a
+time, and the overdue sweeper can delay it only until the copy is done.
+
+Traffic rule
+------------
+
+No event is lost, and every event is in its counter by the end of cycle 7,
+while no bank receives more than two events in any four consecutive cycles.
+The derivation:
+
+* An event reaches a queue head in cycle 2 and is written at the end of
+  cycle 5+w, so w must be at most 2.
+* Under the rule no forced grant occurs (see `Arbitration`_), so management
+  and the sweeper take only cycles in which no event is eligible. An event
+  then waits only for other events. Because at most two events arrive in
+  any four cycles, at most one other event is ahead of it, and w is at most
+  1.
+* Events never wait for a copy slot. A pair of events needs four store
+  writes in four cycles, which is what the writer does. Sweeps and
+  management copies take a slot only while three are free, so a pair of
+  events always finds its two.
+* A lane sends at most one event every two cycles, and each is granted
+  within two cycles of reaching the head, so a two-entry queue never fills.
+
+The 8-cycle limit of the block implementation specification, section Known
+risks, is met with a cycle to spare, since under the rule the counter is
+written by the end of cycle 6. Any later snapshot includes the event
+because old-epoch operations are granted before the sweep or copy of their
+entry (see `Snapshot`_).
+
+Outside the rule a queue can fill, and events are then dropped and counted.
+A bank that gets an event in every cycle is such a case.
+
+Clear-all
+---------
+
+CLEAR_ALL reaches each bank as an operation, which takes no copy slot and
+writes nothing. At its grant G the bank clears every valid bit and
+invalidates the cache and the previous-result register, all at the end of
+G. Every operation granted before it and still in flight is cancelled:
+
+* the write of G-3, on the same edge, neither writes as valid nor sets its
+  valid bit
+* the result of G-2, in the add stage during G, enters neither the cache,
+  the previous-result register nor the write stage
+* G-1 is marked cancelled and its result is dropped
+
+This matters because a result that entered the cache after the clear would
+be forwarded to the next update of the entry, and a cache hit overrides the
+masked macro data. DROPPED_CELLS still counts a cancelled dropped cell,
+because it counts at the add stage. The clear-all responds with zeros.
+
+Reads and read-clears granted before the clear-all keep their values from
+before it. G-2 and G-3 compute before the invalidation and are right, but
+G-1 would compute after it without its forwarding. A clear-all is therefore
+never granted in the cycle after a management read or read-clear. This holds
+because management issues one request at a time and the next only after the
+response, at least three cycles after the grant. The bank checks it with an
+assertion.
+
+Snapshot
+========
+
+Cut
+---
+
+A tick reaches the export formatter from the timestamp unit. The formatter
+takes it when snapshot_enable is 1, no bank has a copy pending and no export
+is under way. The cycle in which it takes the tick is the cut cycle C. The
+epoch bit flips and EPOCH_COUNT increments at the end of C, so events
+registered at the end of C or earlier carry the old epoch and later events
+carry the new one. The banks see the cut one cycle later, in C+1, and raise
+``copy_busy`` then. A management operation or sweep takes the epoch bit of
+its grant cycle, so one granted before the bank sees the cut is an old-epoch
+operation. It needs no copy and counts into the snapshot. A tick that is not
+taken while snapshots are enabled is an overrun.
+
+Copy rules
+----------
+
+Each bank copies its 128 entries into its snapshot store so that the store
+holds every entry's value with exactly the old-epoch events applied.
+
+* Old-epoch heads win arbitration. Every old-epoch event of a bank is
+  granted before any new-epoch operation of that bank, because old-epoch
+  events reach the heads first.
+* The copied map (one bit per entry) is read and set at grant, for events,
+  read-clears and sweeps alike. A second operation on the same entry one
+  cycle later already sees the bit set.
+* A new-epoch event on an entry not yet copied hands the value before its
+  update to the snapshot writer.
+* A read-clear on an entry not yet copied hands the value before the clear
+  to the snapshot writer.
+* A read-clear is not granted from C until the sweeper's start condition
+  holds. Old-epoch events can still be in a lane or crossbar register until
+  then, and a read-clear granted ahead of them would leave them out of the
+  snapshot.
+* A clear-all is not granted from C until the bank's copy is complete. The
+  check is made at the bank's grant, because a clear-all that management
+  issued just before the cut can reach the grant just after it.
+* Old-epoch events and plain reads never copy. A read returns the counter
+  with every operation granted before it.
+
+Sweeper
+-------
+
+The sweeper issues a read operation, with the same forwarding as any other,
+for the lowest-numbered entry not yet copied. It may start two cycles after
+the bank sees the cut, when the lane and crossbar registers hold only
+new-epoch events, and once no old-epoch head is left. The start condition is
+checked in each cycle and held once met. The sweeper then uses cycles in
+which nothing else is eligible, and it needs at least three free copy
+slots. If the bank's copy is still pending 256 cycles after the bank saw the
+cut, the sweeper is overdue and takes forced grants (see `Arbitration`_), so
+a bank that is busy in every cycle still finishes its copy. The forced grant
+counts lost grants rather than a free-running phase, so no cycle is wasted
+while the sweeper cannot issue.
+
+Copy slots
+----------
+
+The snapshot writer writes one word a cycle into the single-port store, two
+words for each entry. It has four copy slots. A slot is taken at grant, the
+copy value enters it at the end of the add stage (G+2), and the writer
+writes the bytes to ``{0, entry}`` in G+3 at the earliest and the packets to
+``{1, entry}`` in the next cycle. The writer serves slots in grant order and
+finishes both words of one entry before it starts the next. A slot is freed
+at the end of its second write, so a grant in the next cycle can take it.
+The free count that a grant sees is the count at the start of its cycle.
+
+* An event may take any free slot. An event that needs a copy is not
+  eligible while no slot is free, and there is no bypass.
+* A sweep or a management copy takes a slot only while at least three are
+  free, which keeps two for a pair of events.
+
+A bank copy is done, and ``copy_busy`` falls, when every entry is copied and
+the last slot's second word is written. No old-epoch operation is in flight
+then.
+
+Export pipeline
+---------------
+
+When every bank has finished its copy, the formatter sends the header,
+which needs no store data, and then reads the entries in export order.
+Entry ``link*8 + class`` lies in store ``link[1:0]`` at entry
+``{link[5:2], class}``. The store's read data is registered next to the
+macro, two cycles after the read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - r
+     - Byte word ``{0, entry}`` read from the entry's store
+   * - r+1
+     - Packet word ``{1, entry}`` read from the same store
+   * - r+2
+     - Byte word arrives from the store's read register
+   * - r+3
+     - Packet word arrives, and the entry is complete in one of two entry
+       buffers
+   * - r+4
+     - Entry beat offered to the egress
+   * - r+5
+     - Beat on ``mgmt_out_tdata`` from the output flop
+
+A new entry is read every two cycles while at most one other entry is read
+and not yet accepted by the egress, so the two buffers absorb a stall of
+``mgmt_out_tready`` without losing a word. The store is single-port. Its
+writes (the copy) and its reads (the export) never meet, because the export
+starts only after the copy and a tick during the export is not taken.
+
+Export timing
+-------------
+
+The bound from a cut to the export header follows from the copy time of the
+slowest bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Last store write of the bank
+   * - Idle bank
+     - First sweep granted in C+3. Two sweep slots each carry one entry
+       every five cycles (grant, three cycles to the writer, two writes, and
+       a free cycle before the next grant), so 128 entries take about 320
+       cycles and the last write is in C+324.
+   * - Bank busy in every cycle
+     - No free cycle before the sweeper is overdue in C+257. The first
+       forced grant comes by C+260, and one sweep follows every four
+       cycles. The 128th sweep is granted by C+768 and its last write is in
+       C+772.
+   * - Any other load
+     - Between the two. Entries copied by events shorten the sweep. After
+       C+257 a forced grant that cannot go to the sweeper for want of three
+       free slots means that the writer holds at least two entries, so at
+       least one entry is finished in every four cycles either way.
+
+After the last bank lowers ``copy_busy`` the formatter starts the header,
+which passes a skid register and the output flop and may wait behind one
+response beat. We allow 8 cycles for this.
+
+* The header is on ``mgmt_out_tdata`` at most 780 cycles (693 ns) after the
+  cut with ``mgmt_out_tready`` high, and about 332 cycles (295 ns) after it
+  when every bank is idle.
+* The formatter reads the byte word and then the packet word of each entry
+  from one store, so it sends one entry beat every two cycles. The packet
+  takes 1 + 2 x 512 = 1,025 cycles, and we allow up
+  to 1,032 cycles (917 ns) with ``mgmt_out_tready`` high.
+* A tick is therefore always taken when ticks come at least 1,812 cycles
+  (1.61 us) apart and the egress is never held. Faster or held, a tick can
+  be an overrun.
+
+Histograms
+==========
+
+Sample lane ``i`` feeds histogram ``i`` without a crossbar. The binning is a
+priority encode of the 24-bit occupancy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - lane
+     - Sample registered
+   * - 1
+     - grant
+     - Bin found, word address ``{link, bin[3:1]}`` formed, sample granted,
+       read address to the macro
+   * - 2
+     - read
+     - Macro data returns, address compared with the operations in flight
+   * - 3
+     - add
+     - Old word chosen, half ``bin[0]`` incremented with saturation, result
+       registered and entered into the forward path
+   * - 4
+     - write
+     - Macro written, word valid bit set
+
+A sample is in its word by the end of cycle 4. Samples are granted first,
+and management operations use the cycles without a sample. Because
+management operations fill the gaps between samples, operations on one
+word can be one, two or three grants apart, so the unit forwards from every
+operation in flight as the bank does, from the previous result and from the
+results of the two operations before it.
+
+Each word has a valid bit in flops, cleared by reset and by a clear-all.
+A clear-all cancels every operation granted before it and still in flight,
+with the same rule as in the banks. A read-clear returns the word and
+clears both bins.
+
+Link status
+===========
+
+Each link has six 6-bit pre-counters, one for each pulse type. The pulses
+are registered at the end of cycle 0 on the ungated clock, and a pulse
+increments its pre-counter at the end of cycle 1. The flush engine of a
+group visits its 48 slots (16 links, three words each) in turn, one a
+cycle. Slot (link, w) holds the pre-counters of types ``2w`` and ``2w+1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Cycle
+     - Stage
+     - Work
+   * - s
+     - slot
+     - Both pre-counters taken and cleared, keeping a registered pulse of
+       this cycle. Read address ``{link, w}`` to the macro if either count
+       is nonzero or a management operation waits for this word.
+   * - s+1
+     - add
+     - Macro data returns, and both counts are added into its 32-bit
+       saturating halves. The result is registered.
+   * - s+2
+     - write
+     - Macro written, or zero written for a read-clear. A read or read-clear
+       returns the result.
+
+A pre-counter holds at most 48 pulses, because its slot comes round every
+48 cycles and a pulse registered in the slot's own cycle stays for the next
+visit. Six bits are enough. A pulse is in its word by the end of cycle 51 at
+the latest. Slots whose counts are both zero make no macro access. In the
+first rotation after reset every slot writes and the macro data is taken as
+zero, which gives every word a defined value. Reset clears the pre-counters
+by running that flush with the pulses dropped, which costs one gate for
+each slot rather than one for each counter bit.
+
+Management reads and read-clears of a word are accepted only in its slot
+and go through the flush pipeline with it. They return the word with the
+slot's counts added, so a request never races a flush. A request waits at
+most 47 cycles for its slot and two more for its value.
+
+A group's clock runs while a pulse of the group is registered, while a
+management operation waits, and for one rotation after the last pulse, by
+which time every pre-counter has been flushed. The rotation advances only
+on clocked cycles, so a slot still comes round within 48 clocked cycles of
+a pulse.
+
+The engine presents the type-1 count that it flushes in each word-0 slot
+(``flush_uncorrected``) for the alarm of ECO 2.
+
+Management and egress
+=====================
+
+Management takes one request at a time. It parses the header beat, checks
+the opcode, length and address in the order that the interface
+specification gives, and hands the operation to its unit. Counter requests
+go to bank ``link[1:0]``, histogram requests to the lane's unit, and
+link-status requests to group ``link[5:4]``. CLEAR_ALL goes to all banks and
+histograms, and its response waits for the last of them. The response
+enters a queue of a few beats, and ``mgmt_in_tready`` falls when the queue
+cannot take another response.
+
+The egress merges the response queue and the export packet. It switches
+source only after a beat with ``tlast``, and when both wait it takes the
+other source than the last one. A skid register and the output flops sit at
+the east edge, so every ``mgmt_out_*`` output comes straight from a flop and
+upstream ready does not depend on ``mgmt_out_tready`` in the same cycle.
+
+``mgmt_in_tready`` and ``mgmt_out_tvalid`` are flops cleared asynchronously
+by their own reset synchronizer (``port_arst_n``), so they fall at the
+moment ``core_rst_n`` is asserted. They are kept out of the scan chains.
+
+Timestamp crossing
+==================
+
+The timestamp unit crosses ticks from ``ts_clk`` to ``core_clk`` with a
+four-phase request and acknowledge, through three-stage synchronizers in
+both directions.
+
+* The ``ts_clk`` side raises ``request`` when it is idle (request low and
+  synchronized acknowledge low) and sees ``ts_epoch`` or the synchronized
+  software request. The same edge loads ``ts_tod`` into the hold register,
+  which is clocked only then and held while the request is high.
+* The ``core_clk`` side sees the synchronized request and, if armed, gives
+  a one-cycle tick and takes the ToD from the hold register. The hold
+  register has been stable for at least two ``core_clk`` cycles by then.
+  The acknowledge follows the synchronized request.
+* The ``ts_clk`` side drops the request when it sees the acknowledge, and it
+  is idle again once it sees the acknowledge low.
+
+Neither request nor acknowledge synchronizer is reset. Each keeps sampling
+through a reset, so after its own reset a side sees the true state of the
+other side and never the reset value of its synchronizer.
+
+A two-phase toggle handshake would be shorter, but a reset of one side alone
+sets its toggle to zero while the other side still holds the last value, and
+the other side then sees a change, which is a false epoch. The four-phase
+handshake avoids this, because a request counts only on its rising edge
+while the core is armed.
+
+Software tick
+-------------
+
+TICK sets a software request flop in ``core_clk``. It is synchronized into
+``ts_clk``, where it raises the request and captures the current ToD exactly
+as ``ts_epoch`` does. Every tick that the core side takes clears the
+software request, so a TICK that meets an epoch request already on its way
+is served by that epoch's cut. The export header therefore always carries a
+ToD sampled at the request, never the ToD of an earlier epoch.
+
+Epoch spacing
+-------------
+
+A ``ts_epoch`` pulse is taken only while the ``ts_clk`` side is idle. We
+count the round trip in the worst phase, allowing one extra edge in each
+synchronizer for a late resolving first stage:
+
+* Request rises at ``ts_clk`` edge 0. The core sees it within four
+  ``core_clk`` edges and raises the acknowledge at the fifth, by 4.44 ns.
+* The first ``ts_clk`` edge after that is edge 2. The acknowledge is through
+  the synchronizer after edge 5, and the request falls at edge 6 (24 ns).
+* The acknowledge falls by 28.44 ns, which is first sampled at edge 8 and
+  is through after edge 11.
+* Edge 12 can take a new pulse.
+
+Pulses 12 ``ts_clk`` cycles (48 ns) or more apart are therefore always
+taken. The export takes far longer, so this spacing never limits the
+block.
+
+Crossing constraints
+--------------------
+
+Paths from the hold register to the core capture register are bounded by a
+maximum delay of one ``core_clk`` period, ignoring clock latency, with hold
+checks removed. The synchronizer inputs are bounded the same way. These are
+the only asynchronous paths.
+
+Resets
+======
+
+Each reset is asserted asynchronously and released through a three-stage
+synchronizer in its own domain. Inside, registers take a synchronous reset,
+because ASAP7's scan flops have no reset pins. Only control state is reset,
+that is valid bits, pointers, counters, state machines, sticky bits and port
+flops. Data registers qualified by a valid bit take none. Two flops are the
+exception to the synchronous rule, ``mgmt_in_tready`` and
+``mgmt_out_tvalid``, which also clear asynchronously.
+
+Every gated unit's clock gate is enabled while its reset is asserted, so
+each of its flops sees reset edges.
+
+Core reset alone
+----------------
+
+While ``core_rst_sync_n`` is low, lane inputs are ignored and every unit
+holds its control state at reset. Valid bits clear, so every counter and
+histogram word reads zero afterwards, and the link-status groups start with
+their zeroing rotation. The timestamp core side comes out unarmed and drops
+a request that is already high without a tick, and it arms only once it has
+seen the request low.
+
+The ``ts_clk`` side is not reset. If it was waiting for the acknowledge,
+the unarmed core side acknowledges the request without a tick, and the
+handshake finishes normally.
+
+Timestamp reset alone
+---------------------
+
+The request falls at the first ``ts_clk`` edge in reset and the software
+request synchronizer clears. The core side sees the request fall, drops the
+acknowledge and arms. A request that rose before the reset and was seen by
+the core makes one tick, and one that was not seen makes none. Because the
+acknowledge synchronizer is not reset, the ``ts_clk`` side waits after its
+release until the acknowledge is truly low before it raises a new request.
+Counting, management and exports go on. A pending software request stays in
+``core_clk`` and is served after the release.
+
+Minimum lengths
+---------------
+
+``core_rst_n`` must stay low for at least 24 ``core_clk`` cycles. Most of
+the core needs far less. The internal reset asserts at once, and a clock
+gate may pass its first edge only one cycle later, so every flop has seen
+reset by the second edge. The request synchronizer is not reset, so it shows
+the true request at release whatever the length. On these grounds alone
+8 cycles would leave ample margin.
+
+The longer figure comes from the software request. Reset clears the software
+request flop at the first edge, but the ``ts_clk`` side can still see it
+high for four ``ts_clk`` edges and raise a request from it up to 16.9 ns
+after the assertion. That request is through the core synchronizer by
+20.5 ns. The core side must still be in reset then, so that it sees the
+request high before it can arm and drops it. Its logic first runs at the
+fourth edge after ``core_rst_n`` rises, at least 2.7 ns after the release,
+so the port must stay low for 17.8 ns, or 21 cycles. We specify 24. A
+shorter reset followed at once by a write of snapshot_enable can give a cut
+from a TICK that the reset cancelled.
+
+``ts_rst_n`` must stay low for at least 8 ``ts_clk`` cycles. One edge drops
+the request and clears the software synchronizer, and the release adds
+three. Nothing on the ``ts_clk`` side depends on the core side's
+acknowledge falling during the reset, because its acknowledge synchronizer
+keeps sampling, so the handshake gives no reason for more. The 8 cycles
+leave margin for a late resolving release.
+
+Both resets together need each its own length, and they may be released in
+either order. If ``ts_rst_n`` is released first, an epoch pulse taken while
+the core is still in reset is dropped by the unarmed core.
+
+After release
+-------------
+
+Counting ``core_clk`` rising edges after ``core_rst_n`` rises, the reset
+synchronizer output rises after edge 3. The lanes and pre-counters take
+their first input at edge 4. The ``mgmt_in_tready`` flop loads 1 at edge 4,
+so the first ingress beat can transfer at edge 5. A late resolving first
+stage adds one edge to each. The same count applies to ``ts_rst_n``, whose
+side can take its first ``ts_epoch`` at edge 4.
+
+Clocks and power
+================
+
+Clock gating
+------------
+
+``core_clk`` clocks everything but the ToD capture, which runs on
+``ts_clk``. Gates sit near the root, one for each of the following:
+
+* each counter bank (4)
+* each histogram unit (4)
+* each link-status group (4)
+* the export formatter and egress (1)
+* management (1)
+
+Each gate is enabled while its unit is in reset, when work reaches it from
+outside in the current cycle, and while a busy flop of the unit is set. The
+enable is computed in cycle t and gates the edge that ends cycle t. The
+logic that computes enables, the lanes, the crossbar, the link-status
+pulse registers, the reset synchronizers, the timestamp core side and the
+status register stay on the ungated clock. The status register is there so that a status event is never
+missed while management is idle, and the alarm bit of ECO 2 will join it.
+
+Finer gating comes from load enables. The lane and crossbar data registers
+load only with a valid event, a link-status group's clock stops once every
+pre-counter has been flushed since its last pulse, and the ToD hold register
+is clocked only on a capture. In ``shift`` mode ``test_mode`` drives the
+gates' test enable, so every gate passes the clock.
+
+Skew within ``core_clk`` is at most 80 ps, gated branches included. The
+gates add an insertion delay to their branches that the tree must balance
+against the ungated leaves.
+
+Idle power
+----------
+
+The standard-cell power with links up and no traffic must stay within 15%
+of full load, and leakage counts on both sides. At idle every gate above is
+closed, so what remains is the clock trunk to the 14 gates, the ungated
+leaves and the leakage of every cell. The largest ungated group is the 384
+link-status pulse registers. The rest are mostly valid bits, pointers and
+synchronizers. Leakage is therefore the term that decides the ratio, and SLVT
+cells, at most 35% of the count, are kept to the paths that need them.
+
+Synthesis maps to LVT cells, and SLVT cells enter only through timing
+repair. The ratio is measured from the idle and workload runs on the final
+netlist with parasitics. We have no such figure yet.
+
+Floorplan
+=========
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 26 18 20
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+     - Total (um2)
+   * - ``fakeregfile_128x64``
+     - 12
+     - 8.36 x 33.6
+     - 280.9
+     - 3,370.8
+   * - ``fakeregfile_64x64``
+     - 4
+     - 8.36 x 28.0
+     - 234.1
+     - 936.3
+   * - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - 702.2
+     - 2,809.0
+   * - All macros
+     - 20
+     -
+     -
+     - 7,116.0
+
+The sizes are those of the kit's LEF views. We expect about 7,700 um2 of
+standard cells for about 50,000 cells. At a starting utilization of 46%,
+counting cells, taps and macros over the core, the core is
+(7,700 + 7,116) / 0.46 = 32,209 um2. A 2:1 outline gives about 254 by 127 um,
+wide side north and south, with macros on 22% of it. The first synthesis
+fixes the cell area and therefore the outline.
+
+Bands
+-----
+
+Each band follows its data. Pulses come from the north, lanes from the
+west, management from the east, and the timestamp from the south.
+
+* North band, about 34 um high. The four link-status groups, each with its
+  ``fakeregfile_64x64`` against the north edge under its pin span and its
+  pre-counters beside and below it.
+* Middle band, about 48 um high. Lanes and crossbar at the west edge, the
+  four banks west to east, then the export formatter and management at the
+  east edge. In each bank the byte and packet macros face each other across
+  the bank's logic, one of them mirrored.
+* South band, about 45 um high. The four histogram macros in the west, near
+  the sample pins, the four snapshot stores under their banks, and the
+  timestamp capture and reset synchronizers near their south pins.
+
+The snapshot stores do not fit in the middle band. A row of twelve macros,
+each with its pins toward logic, needs at least six logic channels of 14 um
+or more, which is 133.8 + 6 x 14 = 217.8 um of the 254 um width before the
+lanes, crossbar, export formatter and management. A bank also holds about
+1,700 flops by a count of its registers at ``PENDING_ENTRIES`` = 4, which at
+the middle band's height needs a channel of about 29 um, not 14. The stores
+therefore sit in the south band under their banks. Their write port lies one
+macro height from the bank logic, and their read data is registered next to
+each store before it travels east to the formatter.
+
+Macros keep their pins (all on the left edge, M4) toward their logic, and
+are placed only in orientations R0 and MY. Channels between macros are
+either under 1 um or at least 14 um wide, so that they can hold tapped rows.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Edge
+     - Pins
+     - Content
+   * - West
+     - 312
+     - ``ev0`` to ``ev3`` beside the middle band, near the crossbar, then
+       ``smp0`` to ``smp3`` beside the south band, near the histograms
+   * - North
+     - 384
+     - ``ls_pulse`` in link order, link 0 at the west end, one group's 96
+       pins over its 63.5 um span
+   * - East
+     - 198
+     - Management ingress and egress
+   * - South
+     - 87
+     - ``ts_tod``, ``ts_epoch``, clocks, resets, scan and test pins
+
+West and east pins use M4, north and south pins M5. Signal routing uses M1
+to M7. The power mesh is on M8 and M9, with the rails and the straps that
+reach them and the macros' M4 pins below it.
+
+Power grid
+----------
+
+The static IR drop is at most 2% on each rail. The macro estimates give
+12 x 3 + 4 x 2 + 4 x 4 = 60 mW for the macros, which sit in all three bands.
+The standard-cell share comes from the workload run's activity.
+
+Timing budget
+=============
+
+Core period
+-----------
+
+At SS the period is 888.9 ps. Setup uncertainty takes 27 ps, and a 5% late
+derate on the rest takes about 43 ps, so a register-to-register path has
+about 818 ps for clock-to-output, logic, wires and setup. Hold uncertainty
+is 8 ps, checked at FF.
+
+Macros
+------
+
+The macro models are typical-only, so every macro figure here is an
+estimate. Clock-to-output is 218 ps in the model and 240 ps with the 10%
+derate that we apply to a typical view. Setup is 50 ps.
+
+* A path from a macro output to a flop has about 888.9 - 27 - 240 = 622 ps
+  before derate. The store read data is registered next to each store, and
+  the bank and histogram read data passes only the valid mask and the
+  forward select before its register.
+* A path from a flop to a macro input has about 888.9 - 27 - 50 = 812 ps
+  before derate. The bank's grant path (arbiter, copied map lookup, slot
+  check, address select) ends here and is the deepest of these.
+
+Inputs and outputs
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - Group
+     - External
+     - Inside
+     - Inside, less uncertainty
+   * - Event lanes
+     - 355 ps
+     - 534 ps
+     - 507 ps
+   * - Sample lanes
+     - 400 ps
+     - 489 ps
+     - 462 ps
+   * - Link-status pulses
+     - 485 ps
+     - 404 ps
+     - 377 ps
+   * - Management ingress
+     - 445 ps
+     - 444 ps
+     - 417 ps
+   * - Management egress
+     - 445 ps
+     - 444 ps
+     - 417 ps
+   * - Timestamp inputs
+     - 1.6 ns
+     - 2.4 ns
+     -
+
+Every lane and pulse lands in a register before any logic beyond a decode
+or an increment. The pulses, with the smallest budget, land in input
+registers on the ungated clock just below the north pins.
+
+The pulses also open their group's clock gate. Driven straight from the
+pins, an OR of 96 pulses would have to reach the gate's enable within the
+same 377 ps, less the gate's earlier clock (a gate sees its clock ahead of
+the flops it drives, by the insertion delay of its branch). The enable is
+therefore taken from the registered pulses, one cycle later, and the
+pre-counters count from those registers. The cost is 384 flops that are
+clocked at idle.
+
+On the egress the 417 ps hold the clock insertion delay to the east-edge
+flops, their clock-to-output and the wire to the pin. The tree must reach
+those flops early, and the flops sit at the pins.
+
+Input hold
+----------
+
+The minimum input delay is zero. With a propagated clock, every input path
+must be longer than the insertion delay at its capture flop at FF, plus the
+hold time and 8 ps. About 670 ``core_clk`` input bits have logic behind them
+(100 used event bits, 116 sample bits, 384 pulses and 67 management bits),
+and each may need hold buffers. The cell estimate does not include them,
+and since they are added after the clock tree, the trial synthesis count
+does not show them either.
+
+Crossing
+--------
+
+Only the paths listed in `Crossing constraints`_ cross between the clocks.
+
+Model checking
+==============
+
+The counter bank's ordering rules were model-checked in Murphi before its
+RTL, with two models that ``make model`` runs (rumur, C compiled with
+``-O2 -mcx16``, 4 threads, a limit of 300 s each).
+
+``murphi/bank_ops.m`` is untimed. It has two lanes with one-entry queues,
+management with two tagged requests in flight, the tick and cut, the bank's
+arbiter and handlers, the copy slots, the writer and the store. A handler
+that meets a message its state does not expect is an error: a cut while a
+copy is pending, a read-clear before the sweeper's start condition, a
+clear-all during a copy, a second copy of one entry in an epoch, an export
+of an entry not yet stored, a response out of order. It checks every
+counter, response and snapshot entry against a reference, and that copies
+complete and management is answered from every state.
+
+``murphi/bank_pipe.m`` runs one rule per ``core_clk`` cycle, with the
+lanes, queues, arbiter, the grant, read, add and write stages, the
+previous-result register, a cache of three entries, valid bits, copy slots,
+writer, sweeper with its forced grant, and the clear-all and read-clear
+holds. It checks the old value of every operation at its add stage, every
+copy and store word, that no new-epoch operation is granted while an
+old-epoch event is left, and bounded waits for management and the sweeper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Model
+     - States
+     - Time (make model run)
+   * - ``bank_ops.m``
+     - 4,826,304
+     - 133 s
+   * - ``bank_pipe.m``
+     - 9,232,966
+     - 191 s
+
+Both pass. With one rule broken on purpose (a two-entry cache, the copied
+bit set at the add stage, no clear-all cancellation, no read-clear hold, no
+forced sweep), the models fail with a counterexample. Each counterexample is
+a directed case of ``bank_cases`` (see the design review). The pipeline model has less than two minutes of margin, so
+anything added to it needs a cut elsewhere.
+
+To fit the time limit the models leave out:
+
+* size: one bank of two entries, two lanes, and in the pipeline model
+  one-entry queues, one lane limited to one entry, and management reading
+  only one entry
+* values: one counter per entry wrapping at 2 (or 4 in ``bank_ops.m``), so
+  an error of an even number of events is not seen, no drop flag and no
+  ECO 1
+* slots: two copy slots with a threshold of two in the pipeline model, so
+  the event stall on a full set of slots and the rate case of DR1 are not
+  reached
+* time: a starvation limit of 4 cycles instead of 256, no export duration,
+  no store read port, no overrun counting and no timestamp crossing
+* waits: event queue waits, the bound of w and the 8-cycle latency are not
+  checked
+* reset, clock gating, histograms and link-status groups
+
+The pipeline model still ranks management in the round-robin with the lanes.
+Its data, order and deadlock results do not depend on that rank, but its
+bound on management waits was checked for that arbitration, not for the one
+given in `Arbitration`_.
+
+These parts rest on the bench runs instead.
+
+ECO readiness
+=============
+
+ECO 1
+   The byte increment becomes zero for a cell with the drop flag. The flag
+   already reaches the add stage, and ``byte_increment`` is the one signal
+   through which the byte count enters each bank's adder, so the ECO gates
+   14 bits in each of four banks ahead of the adder. The forwarded case
+   follows, because forwarding selects the other operand. The add loop
+   keeps 40 ps of slack for the gate. The change is about 60 cells.
+
+ECO 2
+   A sticky alarm bit (STATUS bit 3) and its enable (bit 19) are added. The
+   status register keeps both bits reserved and sits on an ungated clock
+   leaf, so the new flops join an existing leaf. Each link-status group
+   presents the type-1 count of its word-0 slot, and the ECO adds a
+   nonzero detect for each group, an OR of the four, the two flops, their
+   write and read logic, and the buffers for the wire from the north band.
+
+The scan stitching can insert a new flop into a chain, and placement leaves
+room near the bank add stages and the status register. Each ECO must stay
+within 200 cells added or moved.
