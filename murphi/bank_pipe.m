@@ -7,8 +7,9 @@ const
   VALUES: 2;                  -- counters wrap at 2 in the model
   SWEEP_START: 2;             -- cycles from the cut to the first sweep
   STARVE_LIMIT: 4;            -- scaled from 256 cycles
-  LOSS_LIMIT: 3;              -- grants a waiting management operation may lose in a row
-  SWEEP_LOSS_LIMIT: 7;        -- the same for a ready sweep
+  EVENT_RUN: 3;               -- event grants in a row before a forced grant
+  LOSS_LIMIT: 3;              -- grants a waiting management operation may lose to events in a row
+  SWEEP_LOSS_LIMIT: 8;        -- grants a ready sweep may lose in a row
 
 type
   entry_t: 0..ENTRIES-1;
@@ -18,11 +19,12 @@ type
   slot_index_t: 0..COPY_SLOTS-1;
   slot_count_t: 0..COPY_SLOTS;
   since_cut_t: 0..STARVE_LIMIT;
+  run_t: 0..EVENT_RUN;
   loss_t: 0..LOSS_LIMIT;
   sweep_loss_t: 0..SWEEP_LOSS_LIMIT;
   port_t: 0..ENTRIES;         -- ENTRIES means no event
+  sweep_count_t: 0..ENTRIES;
   request_choice_t: 0..2*ENTRIES+1;
-  arbiter_t: 0..LANES;        -- LANES is the management port
 
   kind_t: enum { NONE, EVENT, READ, READ_CLEAR, CLEAR_ALL, SWEEP };
 
@@ -72,12 +74,14 @@ var
 
   -- arbiter and epoch
   epoch_bit: boolean;
-  round_robin: arbiter_t;
+  round_robin: lane_t;
+  event_run: run_t;
   copy_pending: boolean;
   sweep_started: boolean;
   since_cut: since_cut_t;
   sweep_lost: sweep_loss_t;
   request_lost: loss_t;
+  request_swept: sweep_count_t;
   copied: array [entry_t] of boolean;
 
   -- pipeline
@@ -173,12 +177,16 @@ ruleset port0: port_t; port1: port_t; choice: request_choice_t; tick: boolean do
     ports: array [lane_t] of port_t;
     cut: boolean;
     sweep_ready: boolean;
-    forced_sweep: boolean;
+    old: boolean;
+    lane_eligible: array [lane_t] of boolean;
+    request_eligible: boolean;
+    sweep_eligible: boolean;
+    overdue: boolean;
+    forced: boolean;
     winner: kind_t;
-    winner_lane: arbiter_t;
+    winner_lane: lane_t;
     granted: stage_t;
-    eligible: array [arbiter_t] of boolean;
-    pick: arbiter_t;
+    pick: lane_t;
     found: boolean;
     old_value: value_t;
     new_value: value_t;
@@ -187,7 +195,6 @@ ruleset port0: port_t; port1: port_t; choice: request_choice_t; tick: boolean do
     pop: array [lane_t] of boolean;
     sweep_entry: port_t;
     clear_all: boolean;
-    waiting: boolean;
   begin
     ports[0] := port0;
     ports[1] := port1;
@@ -202,75 +209,98 @@ ruleset port0: port_t; port1: port_t; choice: request_choice_t; tick: boolean do
       sweep_entry := ENTRIES;
     end;
 
-    -- ARBITER
-    winner := NONE;
-    winner_lane := LANES;
-    for l: arbiter_t do
-      eligible[l] := false;
-    end;
-
-    if old_head() then
-      for l: lane_t do
-        eligible[l] := head[l].valid & is_old(head[l].epoch);
-      end;
-    else
-      for l: lane_t do
-        eligible[l] := head[l].valid &
+    -- REQUESTS
+    old := old_head();
+    for l: lane_t do
+      if old then
+        lane_eligible[l] := head[l].valid & is_old(head[l].epoch);
+      else
+        lane_eligible[l] := head[l].valid &
           (!needs_copy(head[l].entry) | free_slots() > 0);
       end;
+    end;
+    request_eligible := false;
+    if !old & !request.granted then
       switch request.kind
       case READ:
-        eligible[LANES] := !request.granted;
+        request_eligible := true;
       case READ_CLEAR:
-        eligible[LANES] := !request.granted & (!copy_pending | sweep_ready) &
+        request_eligible := (!copy_pending | sweep_ready) &
           (!needs_copy(request.entry) | free_slots() >= SHARED_SLOTS);
       case CLEAR_ALL:
-        eligible[LANES] := !request.granted & !copy_pending & !cut;
-      else
-        eligible[LANES] := false;
+        request_eligible := !copy_pending & !cut;
       end;
     end;
+    sweep_eligible := !old & sweep_ready & sweep_entry != ENTRIES &
+      free_slots() >= SHARED_SLOTS;
+    overdue := sweep_eligible & since_cut >= STARVE_LIMIT;
 
-    -- Past the starvation limit the sweeper takes every fourth grant, counted
-    -- as three grants lost in a row.
-    forced_sweep := sweep_ready & sweep_entry != ENTRIES & since_cut >= STARVE_LIMIT &
-      sweep_lost >= 3 & free_slots() >= SHARED_SLOTS;
-
+    -- ARBITER
+    -- Management ranks below events and outside the round robin, so under
+    -- the traffic rule it takes only cycles that no event wants. A run of
+    -- event grants forces the next grant, to the overdue sweeper first.
+    forced := !old & event_run = EVENT_RUN & (overdue | request_eligible);
+    winner := NONE;
+    undefine winner_lane;
     found := false;
-    if forced_sweep then
-      winner := SWEEP;
+    if forced then
+      if overdue then
+        winner := SWEEP;
+      else
+        winner := request.kind;
+      end;
     else
-      for i: arbiter_t do
-        pick := (round_robin + i) % (LANES + 1);
-        if !found & eligible[pick] then
+      for i: lane_t do
+        pick := (round_robin + i) % LANES;
+        if !found & lane_eligible[pick] then
           found := true;
           winner_lane := pick;
         end;
       end;
       if found then
-        round_robin := (winner_lane + 1) % (LANES + 1);
-        if winner_lane = LANES then
-          winner := request.kind;
-        else
-          winner := EVENT;
-        end;
-      elsif sweep_ready & sweep_entry != ENTRIES & free_slots() >= SHARED_SLOTS then
+        winner := EVENT;
+        round_robin := (winner_lane + 1) % LANES;
+      elsif request_eligible then
+        winner := request.kind;
+      elsif sweep_eligible then
         winner := SWEEP;
       end;
     end;
 
+    -- event run
+    if winner != EVENT then
+      event_run := 0;
+    elsif event_run < EVENT_RUN then
+      event_run := event_run + 1;
+    end;
+
     -- STARVATION CHECK
-    -- Count the grants a ready requester loses in a row. A hold or slot
-    -- stall restarts the count, so this bounds the arbitration alone.
-    waiting := request.kind != NONE & !request.granted;
-    if !waiting | !eligible[LANES] | (found & winner_lane = LANES) then
+    -- Count the grants a waiting management operation loses in a row. A hold
+    -- or slot stall restarts the count, so this bounds the arbitration alone.
+    -- Each forced sweep ahead of it copies an entry, so only one copy can
+    -- delay it.
+    if !request_eligible | winner = request.kind then
+      request_lost := 0;
+      request_swept := 0;
+    elsif winner = SWEEP then
+      if !(forced & overdue) then
+        error "a sweep went ahead of a waiting management operation";
+      end;
+      if request_swept = ENTRIES then
+        error "a waiting management operation lost to more sweeps than one copy has";
+      end;
+      request_swept := request_swept + 1;
       request_lost := 0;
     elsif request_lost = LOSS_LIMIT then
-      error "a waiting management operation lost too many grants";
+      error "a waiting management operation lost too many grants to events";
     else
       request_lost := request_lost + 1;
     end;
-    if sweep_ready & sweep_entry != ENTRIES & free_slots() >= SHARED_SLOTS then
+
+    -- A ready sweeper loses to anything until it is overdue. Management
+    -- returns no sooner than four cycles after its grant, so after that it
+    -- can cut only one event run short.
+    if sweep_eligible then
       if winner = SWEEP then
         sweep_lost := 0;
       elsif sweep_lost = SWEEP_LOSS_LIMIT then
@@ -593,11 +623,13 @@ begin
 
   epoch_bit := false;
   round_robin := 0;
+  event_run := 0;
   copy_pending := false;
   sweep_started := false;
   undefine since_cut;
   sweep_lost := 0;
   request_lost := 0;
+  request_swept := 0;
   undefine copied;
 
   clear_stage(read_stage);

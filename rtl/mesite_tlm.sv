@@ -2,7 +2,7 @@
 module mesite_tlm
   import tlm_pkg::*;
 #(
-  parameter int PENDING_ENTRIES = 4
+  parameter int PENDING_ENTRIES = 3
 ) (
   // CLOCKS, RESETS AND TEST
   input  logic         core_clk,

@@ -5,7 +5,7 @@ module tlm_counter_bank
   /* verilator lint_off UNUSEDPARAM */
   parameter int BANK = 0,
   /* verilator lint_on UNUSEDPARAM */
-  parameter int PENDING_ENTRIES = 4
+  parameter int PENDING_ENTRIES = 3
 ) (
   input  logic              clk,
   input  logic              rst_n,
