@@ -5,10 +5,11 @@ Mesite-TLM design review
 The plan was reviewed against the requirements by readers who worked
 concrete cases through it. DR1 to DR11 come from that review and DR12 to
 DR15 from a second reading of the plan. DR16 to DR22 were found while the
-specification was written, and DR23 and DR24 by the Murphi models. Each
+specification was written, and DR23 to DR25 by the Murphi models. Each
 entry stays open until the test or run that covers it exists and passes.
 
-Bench runs are named by their ``+test=`` plusarg.
+Bench runs of ``tb/mesite_tlm_tb.sv`` are named by their ``+test=``
+plusarg. Runs marked "not yet written" do not exist in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -29,16 +30,20 @@ Bench runs are named by their ``+test=`` plusarg.
      - Four copy slots held from grant to the second store write. Events
        take any free slot, sweeps and management copies only while three are
        free.
-     - ``bank_cases``, ``make model``
+     - ``snapshot`` (idle bank 0 across a cut, pairs every four cycles to
+       uncopied entries and three read-clears). The models check the slots
+       but cannot reach the rate case.
    * - DR2
      - A bank that gets an event in every cycle never gives the sweeper a
        free cycle, so its copy never ends, no export leaves and every later
        tick is an overrun.
      - high
-     - The sweeper becomes overdue 256 cycles after the cut and takes the
-       forced grants. The specification bounds the cut to header time at
-       780 cycles.
-     - ``bank_cases``, ``make model`` (fails without the forced sweep)
+     - The sweeper becomes overdue 256 cycles after the bank sees the cut
+       and takes the forced grants. The specification bounds the cut to
+       header time at 773 cycles.
+     - ``overflow`` (bank 0 granted an event every cycle across two ticks,
+       header bound and no overrun), ``make model`` (fails without the
+       forced sweep)
    * - DR3
      - With the copied bit set only at the write stage, two new-epoch events
        on one uncopied entry in consecutive cycles both copy, and the store
@@ -49,7 +54,8 @@ Bench runs are named by their ``+test=`` plusarg.
        sweeps.
      - ``make model`` (fails with the bit set at the add stage: old-epoch X
        on both lanes in the cut cycle, new-epoch X at C+2 and C+3, the
-       snapshot must hold V+2), ``bank_cases``
+       snapshot must hold V+2), ``snapshot`` (events on one entry in every
+       cycle around the cut)
    * - DR4
      - An old-epoch event still in a lane register at the cut reaches its
        queue after the sweeper has copied its entry, and it is missing from
@@ -57,7 +63,8 @@ Bench runs are named by their ``+test=`` plusarg.
      - high
      - The sweeper starts two cycles after the bank sees the cut and only
        once no old-epoch head is left.
-     - ``bank_cases``
+     - ``snapshot`` (an event on each bank's first swept entry in each of
+       the cycles C-2 to C+1)
    * - DR5
      - A clear-all is undone by an update granted before it whose write
        lands after it, or whose result is still in the cache. A clear-all
@@ -66,7 +73,8 @@ Bench runs are named by their ``+test=`` plusarg.
      - Clear-all is a bank operation that clears the valid bits, the cache
        and the previous result at grant and cancels older operations in
        flight. It is not granted while a copy is pending.
-     - ``bank_cases``, ``make model``
+     - ``clear`` (clear-all at nine offsets against back-to-back updates,
+       and one just after a cut), ``make model``
    * - DR6
      - A link-status read-clear in the cycle after a flush reads the word
        before the flush lands and then writes zero over the flushed sum. With
@@ -75,7 +83,7 @@ Bench runs are named by their ``+test=`` plusarg.
      - high
      - Management reads and read-clears are served in the word's own flush
        slot, through the flush pipeline.
-     - ``hist_ls_cases``
+     - ``link_status``
    * - DR7
      - Histogram samples to one word two cycles apart with a management
        operation between them: the single forward entry holds the
@@ -83,21 +91,24 @@ Bench runs are named by their ``+test=`` plusarg.
      - medium
      - The histogram forwards from every operation in flight, as the bank
        does.
-     - ``hist_ls_cases``
+     - ``clear`` (samples to one word every second cycle with reads and
+       read-clears between them, and samples in any cycle on two words)
    * - DR8
      - Histogram and link-status words are never initialized, so the first
        sample or flush adds to random macro contents.
      - high
      - Histogram words have valid bits cleared by reset and clear-all. The
        first link-status rotation after reset writes every word from zero.
-     - four-state Icarus run, ``resets``
+     - ``core_reset`` (a sample and pulses in the first accepted cycle
+       after each reset, read back), four-state Icarus run with unknown
+       macro contents (not yet written)
    * - DR9
      - The ECO 2 alarm flop placed on management's gated clock misses a
        one-cycle flush while management is idle.
      - medium
      - The status register sits on an ungated clock leaf in the base
        revision.
-     - gate-level simulation of the ECO 2 level
+     - gate-level simulation of ``mesite_tlm_eco2`` (not yet written)
    * - DR10
      - A synchronously reset ``mgmt_in_tready`` is still high at the first
        edge after ``core_rst_n`` falls, so a beat transfers into logic that
@@ -106,14 +117,15 @@ Bench runs are named by their ``+test=`` plusarg.
      - ``mgmt_in_tready`` and ``mgmt_out_tvalid`` clear asynchronously from
        their own synchronizer, outside the scan chains. Every management
        output comes from a flop at the east edge.
-     - ``port_reset``, SS functional STA
+     - ``core_reset`` (reset at a random phase with a beat waiting, and
+       the port monitors of every run), SS functional STA in sign-off
    * - DR11
      - A reset on every data register costs a gate per bit in ASAP7, up to
        17% of the cell budget with no function.
      - medium
      - Only control state is reset. Link-status pre-counters are cleared by
        a zeroing flush, one gate per slot.
-     - trial synthesis cell count, four-state Icarus run
+     - runs/trial_synthesis.rst, four-state Icarus run (not yet written)
    * - DR12
      - A clear-all invalidates the cache, then the result of an update
        granted one cycle before it enters the cache as valid. The next
@@ -124,8 +136,9 @@ Bench runs are named by their ``+test=`` plusarg.
        enters neither the cache nor the previous result as valid and sets
        no valid bit. The histograms follow the same rule.
      - ``make model`` (fails without cancellation: X on both lanes in
-       cycles 0 and 2, clear-all granted between them), ``bank_cases`` with
-       the clear-all at each offset from -4 to +4, ``hist_ls_cases``
+       cycles 0 and 2, clear-all granted between them), ``clear`` with the
+       clear-all at each of nine offsets against a counter and a histogram
+       word
    * - DR13
      - A read-clear granted just after the cut, while an old-epoch event is
        still in a lane register, copies 100 and clears the entry. The old
@@ -137,14 +150,17 @@ Bench runs are named by their ``+test=`` plusarg.
        condition. The clear-all hold is checked at the bank's grant.
      - ``make model`` (fails without the hold: X on both lanes in the cut
        cycle and a read-clear of X presented in C, C+1 or C+2, the snapshot
-       and the response must both be V+2), ``bank_cases``
+       and the response must both be V+2), ``snapshot`` (read-clears timed
+       to reach each bank in the cycles after the cut, and a clear-all
+       landing just after it)
    * - DR14
      - A TICK exports the ToD of the last epoch pulse, or no valid ToD at
        all after reset, because the ToD is captured only on ``ts_epoch``.
      - medium
      - The software request is synchronized into ``ts_clk``, which captures
        the current ToD and raises the same request as an epoch.
-     - ``soft_tick``
+     - ``snapshot`` (a TICK before any ``ts_epoch`` and one long after the
+       last)
    * - DR15
      - With management in the round-robin, an overdue sweep and a
        management read take the two cycles ahead of a pair of events, and
@@ -154,10 +170,11 @@ Bench runs are named by their ``+test=`` plusarg.
      - Management ranks below events. After three event grants in a row
        while management or the overdue sweeper waits, the next grant is
        forced to them, the sweeper first. Under the traffic rule no forced
-       grant occurs, w is at most 1, and a management operation without a
-       copy waits at most two cycles. The pipeline model still ranks
-       management in the round-robin.
-     - ``bank_cases``, ``workload``
+       grant occurs, and a management operation that is not held waits at
+       most two cycles.
+     - ``make model`` (management loses at most three grants in a row; a
+       copy with management in the round robin shows the three-cycle
+       event wait), ``random``, ``workload``
    * - DR16
      - With a two-phase toggle crossing, a reset of one domain alone clears
        its toggle while the other side holds the old value, and the other
@@ -165,7 +182,8 @@ Bench runs are named by their ``+test=`` plusarg.
      - high
      - The crossing is four-phase, and a request counts only on its rising
        edge while the core side is armed.
-     - ``resets``
+     - ``ts_reset`` (each reset alone and both together in each cycle of a
+       handshake)
    * - DR17
      - A core reset clears the software request, but the ``ts_clk`` side
        still sees it for four edges and can raise a request up to 16.9 ns
@@ -176,7 +194,8 @@ Bench runs are named by their ``+test=`` plusarg.
      - The minimum length of ``core_rst_n`` is 24 cycles, so the core side
        is still unarmed when such a request arrives. Carrying the source of
        the request with it would allow a shorter reset.
-     - ``resets``, ``soft_tick``
+     - ``ts_reset`` (core reset in each cycle of a TICK's handshake),
+       ``core_reset``
    * - DR18
      - If the request synchronizer is reset, the core side comes out of
        reset seeing a low request, arms on that reset value, and three
@@ -184,7 +203,7 @@ Bench runs are named by their ``+test=`` plusarg.
      - medium
      - Neither the request nor the acknowledge synchronizer is reset. Each
        samples through the reset and shows the true state at release.
-     - ``resets``
+     - ``ts_reset``
    * - DR19
      - The middle band cannot hold the twelve bank and store macros. With
        pins toward logic they need six channels of at least 14 um, 217.8 um
@@ -192,7 +211,7 @@ Bench runs are named by their ``+test=`` plusarg.
        management and the banks' own logic.
      - medium
      - The snapshot stores move to the south band, under their banks.
-     - trial synthesis cell count, flow through global placement
+     - channel check in ``flow/floorplan.tcl``, ``make place``
    * - DR20
      - The minimum input delay is zero, so about 670 ``core_clk`` input bits
        need a path longer than the clock insertion delay at FF. The hold
@@ -202,13 +221,14 @@ Bench runs are named by their ``+test=`` plusarg.
        are counted in the first synthesis and placement.
      - FF hold in sign-off timing
    * - DR21
-     - A copy slot is free for a grant only in the cycle after its second
-       store write, so two sweep slots leave the writer idle one cycle in
-       five, and an idle bank takes about 320 cycles to copy instead of 256.
+     - A copy slot is free for a grant only in the cycle after its packet
+       word is written, so two sweep slots leave the writer idle one cycle
+       in five, and an idle bank's last store write comes 323 cycles after
+       the cut instead of about 260.
      - low
      - None. The cut to header bound is set by a busy bank, and freeing the
        slot a cycle earlier would put a path from the writer into the grant.
-     - ``bank_cases`` (idle bank across a cut)
+     - ``snapshot`` (idle bank across a cut), ``idle``
    * - DR22
      - A link-status group's clock gate must open in the cycle a pulse
        arrives. The OR of 96 pulses has 377 ps from the north pins, less the
@@ -224,16 +244,31 @@ Bench runs are named by their ``+test=`` plusarg.
        the last X miss the result of the second X, whose write lands on the
        edge of its macro read, because two results of Y have pushed it out.
      - high
-     - ``PENDING_ENTRIES`` is at least 3, since the hit data is taken from
-       the cache in the add stage, one result after the compare.
-     - ``make model`` (fails at 2 entries), ``bank_cases`` with that traffic
-       and the pattern X, A, B, X at 3 and 4 entries
+     - ``PENDING_ENTRIES`` is at least 3. The RTL compares in the read
+       stage against the add stage, the write stage and one history
+       register, which covers the three operations granted before a read,
+       and sets ``PENDING_ENTRIES`` = 3.
+     - ``make model`` (fails at 2 entries), ``random`` and ``clear``
+       (back-to-back updates of one counter). No bench run repeats the
+       X, A, B, X pattern as a directed case yet.
    * - DR24
      - A clear-all granted in the cycle after a management read would leave
        the read computing after the invalidation without its forwarding, so
        it would return a wrong value.
      - medium
-     - A clear-all is never granted in the cycle after a read or
-       read-clear. Management runs one request at a time, which ensures it,
-       and the bank asserts it.
-     - ``make model``, the assertion in every bench run
+     - Management runs one request at a time, so its grants in a bank are at
+       least 6 cycles apart. The bank RTL also registers a read's value in
+       its read stage, before the clear takes effect. The bank has no
+       assertion for it.
+     - ``make model``, ``clear``
+   * - DR25
+     - The sweeper ranks below management. If management could be granted
+       in a bank again within three cycles, back-to-back management
+       operations on an idle bank would take every cycle, no event run
+       would force a sweep, and the copy would never end.
+     - medium
+     - Management is granted in a bank at most once in any four cycles. As
+       built it sends one request at a time, so grants are at least 6
+       cycles apart.
+     - ``make model`` (the sweeper loses at most eight grants in a row with
+       management returning after four cycles), ``random``

@@ -199,6 +199,20 @@ interfaces follow the usual rules: a beat transfers at a rising edge at which
 ``tvalid`` and ``tready`` are both high, and a source that has raised
 ``tvalid`` holds it and its beat until the transfer.
 
+The ingress takes at most one beat every two cycles. ``mgmt_in_tready``
+does not depend on ``mgmt_in_tvalid`` and is low:
+
+* in the cycle after every transfer
+* while a received beat waits to be parsed, as the header of the next
+  request does while the current one executes
+* while the response queue holds two responses, or will hold two at the
+  end of the cycle
+* while ``core_rst_n`` is asserted and until it rises after release (see
+  `Reset`_)
+
+``mgmt_out_tvalid`` and the beat hold while ``mgmt_out_tready`` is low, and
+``mgmt_out_tready`` may stay low for any time.
+
 Lanes
 =====
 
@@ -368,9 +382,10 @@ an export is sending.
 Errors
 ------
 
-A request is checked in the order below. The first check that fails sets the
-response status, nothing is executed, and the ``bad_request`` status event is
-raised.
+A request is checked in the order below, so BAD_OPCODE takes precedence over
+BAD_LENGTH and BAD_LENGTH over BAD_ADDRESS. The first check that fails sets
+the response status, nothing is executed, and the ``bad_request`` status
+event is raised.
 
 #. An opcode other than 0x1 to 0xA gives BAD_OPCODE. Beats up to ``tlast``
    are consumed.
@@ -381,13 +396,16 @@ raised.
    addresses must have bits [15:9] zero, and link-status addresses must have
    bits [15:8] zero and ``word`` below 3. A register read of an unmapped
    address, and a register write to an unmapped or read-only address, give
-   BAD_ADDRESS.
+   BAD_ADDRESS. The address of a REG_WRITE counts only when its length is
+   right, so a REG_WRITE of three or more beats to a read-only register
+   gives BAD_LENGTH.
 
 Responses
 ---------
 
 Every request gets exactly one response beat, with ``tlast`` high, in the
-order of the requests. The block executes one request at a time.
+order of the requests. The block executes one request at a time, and its
+response queue holds two responses.
 
 .. list-table::
    :header-rows: 1
@@ -418,11 +436,42 @@ four banks and all four histograms have taken the clear. The response to
 TICK is sent once the request has been handed to the timestamp crossing, and
 it does not say whether a cut followed.
 
-``mgmt_in_tready`` can be low between any two beats, and it stays low while
-the response queue is full. The time a request takes depends on its unit. A link-status request waits for the flush slot of its word, up
-to 48 cycles. A counter request waits behind old-epoch events after a cut,
-behind an overdue snapshot copy, and a CLEAR_ALL waits for a snapshot copy to
-finish. A response also waits for an export packet that is under way.
+The time a request takes depends on its unit. The table gives it with no
+other request in progress, the egress free and ``mgmt_out_tready`` high.
+Counting rising edges from the one at which the request's last beat
+transfers as edge 0, ``mgmt_out_tvalid`` rises with the response at the
+edge shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Request
+     - Edge
+     - Added wait
+   * - REG_READ, REG_WRITE, TICK, any error
+     - 3
+     -
+   * - COUNTER_READ, COUNTER_READ_CLEAR
+     - 7
+     - Cycles the bank takes to grant it, at most 2 under the traffic rule
+       of `Events`_ outside a snapshot copy
+   * - HIST_READ, HIST_READ_CLEAR
+     - 7
+     - Cycles until the lane leaves a cycle without a sample
+   * - LS_READ, LS_READ_CLEAR
+     - 6 to 53
+     - None. The group answers at most 49 cycles after the request reaches
+       it, in the flush slot of the word.
+   * - CLEAR_ALL
+     - 7
+     - Cycles until every bank and histogram has granted it
+
+After a cut, a COUNTER_READ_CLEAR waits until the bank's sweeper may start
+and three copy slots are free, and a CLEAR_ALL until every bank has finished
+its copy. An overdue copy takes one grant in four from a bank that is busy
+in every cycle. A response also waits for an export packet that is under
+way, up to 1,028 cycles.
 
 Export packet
 =============
@@ -487,11 +536,18 @@ link 1), and ``tlast`` is high on the last entry beat only. The egress
 switches between export packets and response beats only after a beat with
 ``tlast``, so a response never appears inside an export packet.
 
+With ``mgmt_out_tready`` high, the first entry beat follows the header by
+five cycles and the others follow one every two cycles, so the packet takes
+1,028 cycles from the header to the last entry beat. The header reaches the
+port at most 773 cycles after the cut cycle, and at most 328 cycles after it
+when no bank has events during the copy. A held ``mgmt_out_tready`` delays
+both by the cycles it is low.
+
 The snapshot of (link, class) holds exactly the events whose port cycle is
 at or before the cut cycle, less whatever a CLEAR_ALL or read-clear granted
 before the cut removed. A read-clear granted after the cut does not change
-the snapshot. The bound from a cut to the export header and the duration of
-the export are derived in the design specification, section Export timing.
+the snapshot. The design specification derives the bounds above in its
+section Export timing.
 
 Ticks and the cut
 -----------------
@@ -523,9 +579,13 @@ while ``ts_rst_n`` is low is ignored.
 
 A TICK request is carried into ``ts_clk``, where the current ``ts_tod`` is
 captured and the request raised as for ``ts_epoch``. The export header
-therefore never carries the ToD of an earlier epoch pulse. A TICK that meets
-an epoch request already on its way is served by that request and its ToD,
-and a TICK while an earlier one is still pending merges with it.
+therefore never carries the ToD of an earlier epoch pulse. A TICK stays
+pending until the next tick reaches the core side, whatever its source, and
+that tick serves it. A TICK that meets an epoch request already on its way
+is therefore served by that request and its ToD, and a TICK while an
+earlier one is still pending merges with it. If the tick that serves a TICK
+is an overrun, or is ignored because snapshot_enable is 0, the TICK makes
+no cut of its own.
 
 Registers
 =========
@@ -675,13 +735,16 @@ each event, sample or pulse falls on exactly one side.
        ahead and the export still sends the copied values.
    * - Read-clear just after a cut
      - The bank holds the read-clear until every event of the old epoch has
-       reached its counter. The snapshot holds the value before the clear,
-       with every event at or before the cut cycle.
+       been granted and three copy slots are free. The snapshot holds the
+       value before the clear, with every event at or before the cut
+       cycle.
    * - Read-clear or CLEAR_ALL reaching its bank at the cut
-     - The bank sees the cut one cycle after the cut cycle, and an
-       operation granted up to then counts as before the cut. The order is
-       free, and the snapshot agrees with whichever order the bank took. It
-       holds the events after the clear and at or before the cut cycle.
+     - The bank sees the cut one cycle after the cut cycle. A read-clear
+       granted up to then, and a CLEAR_ALL granted up to the cut cycle,
+       count as before the cut. A CLEAR_ALL that reaches the bank later
+       waits for the copy. The order is free, and the snapshot agrees with
+       whichever order the bank took. It holds the events after the clear
+       and at or before the cut cycle.
    * - Event or read-clear on an entry not yet copied
      - The value before the change goes into the snapshot first. Whichever
        is granted first does this.
@@ -706,8 +769,8 @@ each event, sample or pulse falls on exactly one side.
      - The copy and export finish. Later ticks are ignored.
    * - Egress backpressure
      - ``mgmt_out_tvalid`` and the beat hold. Counting goes on. The export
-       takes longer, so more ticks can overrun, and once the response queue
-       is full ``mgmt_in_tready`` falls.
+       takes longer, so more ticks can overrun, and once the two-entry
+       response queue is full ``mgmt_in_tready`` falls.
    * - Response and export ready together
      - The egress alternates at packet boundaries, so a response waits for
        at most one export packet and a header for at most one response.

@@ -7,8 +7,9 @@ quadrant of the fabric switch. It counts bytes and packets for each egress
 link and class, builds occupancy histograms for each link, accumulates six
 kinds of link-status pulses for each link, and exports a time-stamped copy
 of all byte and packet counters on every epoch tick while counting goes on.
-The block is flat, runs at 1.125 GHz (888.9 ps) on ASAP7, and holds about
-50,000 standard cells and 20 SRAM macros.
+The block is flat, runs at 1.125 GHz (888.9 ps) on ASAP7, and holds 20 SRAM
+macros. The trial synthesis counts 51,121 standard cells at
+``PENDING_ENTRIES`` = 3 (runs/trial_synthesis.rst).
 
 Formats, registers and the behaviour at the ports are given in the
 interface specification. This document describes how the block produces
@@ -78,11 +79,12 @@ in ``ts_clk`` and hands each tick to ``core_clk``.
    * - Export formatter
      - 1
      -
-     - Cut decision, store reads, export packet, egress merge
+     - Cut decision, store reads, export packet, and the egress merge with
+       the output flops (``tlm_egress``)
    * - Management
      - 1
      -
-     - Parser, registers, operation routing, response queue
+     - Parser, registers, operation routing, two-entry response queue
    * - Status register
      - 1
      -
@@ -116,8 +118,9 @@ Lane and crossbar
 An event is registered at the end of cycle 0 together with the epoch bit
 that holds in that cycle. In cycle 1 the crossbar writes it into queue
 (lane, ``link[1:0]``) with its entry ``{link[5:2], class}``. It is a queue
-head from cycle 2 on. An event that finds its queue full is dropped, and the
-bank's QUEUE_OVERFLOW_COUNT and the queue_overflow status event record it. A
+head from cycle 2 on. An event that finds its queue full is dropped. The
+crossbar's overflow pulse sets the queue_overflow status bit at the end of
+that cycle, and the bank's QUEUE_OVERFLOW_COUNT counts it one cycle later. A
 full queue still takes an event in a cycle in which its head is granted.
 
 Bank pipeline
@@ -138,63 +141,68 @@ Bank pipeline
      - Written into queue (lane, bank)
    * - 2+w
      - grant
-     - Arbiter picks one operation. The copied map is read and set, a copy
-       slot is taken if needed, and the read address goes to both macros.
-       The macros and the entry's valid bit are sampled at the edge that
-       ends this cycle.
+     - Arbiter picks one operation, and the read address goes to both
+       macros. An operation that may copy takes a copy slot. A clear-all
+       clears the valid bits and cancels the operations in flight.
    * - 3+w
      - read
-     - Macro data returns and is masked by the sampled valid bit. The entry
-       is compared with the operation in the add stage and with the cache.
+     - Macro data returns. The entry's valid bit and copied bit are looked
+       up, and the entry is compared with the add stage, the write stage
+       and the history. The forwarded value, or the macro data masked by
+       the valid bit, is registered next to the macros.
    * - 4+w
      - add
-     - The old value is chosen and the increments are added. The result is
-       registered and entered into the cache. A copy value goes to the
-       snapshot writer.
+     - The old value (the previous result if the add stage matched, else
+       the registered value) gets ``byte_increment`` and 1 added. A copy
+       writes its byte word to the store.
    * - 5+w
      - write
-     - Both macros are written and the entry's valid bit is set.
+     - The result register writes both macros and sets the valid bit, or a
+       read-clear clears it. A management response leaves from the result
+       register.
 
 Here ``w`` is the wait at the queue head. Management operations and sweeps
-use the same stages from their grant. A read or read-clear returns its value
-(the value before the clear) in the cycle after its add stage.
+use the same stages from their grant G. ``op_ready`` is high in G and
+``rsp_valid`` in G+3, with the value before the operation. A read-clear
+clears the valid bit and writes nothing to the macros.
 
 An event adds ``byte_increment`` (its byte count) to the byte counter and 1
 to the packet counter. ``byte_increment`` is the one signal through which
 the byte count enters the adder. The drop flag travels with the event to the
-add stage, where it increments DROPPED_CELLS.
+add stage, where it increments DROPPED_CELLS. The packet macro stores the
+48-bit counter with zeros above it.
 
 Pending-update cache
 --------------------
 
 A read taken at the edge that ends cycle G misses the writes of the three
 operations granted in G-1, G-2 and G-3, whose writes land at the ends of
-G+2, G+1 and G. It also misses the valid bits that those writes set. The
-bank covers them as follows:
+G+2, G+1 and G. It also misses the valid bits that those writes set. In the
+read stage (G+1) these three operations sit in the add stage, in the write
+stage and in the first history register, and the bank compares the entry
+with all three:
 
-* The operation granted in G-1 is in the add stage while G's operation is in
-  the read stage. The entries are compared then, and in the next cycle the
-  previous-result register feeds the adder directly. This loop (previous
-  result, select, 64-bit add, result register) is the one path that must
-  close in one cycle.
-* The cache holds the last ``PENDING_ENTRIES`` results with their entries,
-  newest first. The hit is found in the read stage and its data is taken in
-  the add stage, from the cache as it stands then.
+* A match in the add stage (G-1) sets a flag, and in the add stage of G the
+  adder takes the previous result straight from the result register. This
+  loop (result register, select, 64-bit add, result register) is the one
+  path that must close in one cycle.
+* A match in the write stage (G-2) takes the result register, and a match
+  in the history (G-3) takes that history register. The value is
+  registered at the end of the read stage together with the masked macro
+  data.
 
-Only operations that change a counter (events and read-clears) write the
-macros, and only their results enter the previous-result register and the
-cache. Reads and sweeps do neither. The cache shifts once for each result,
-not once a cycle.
-
-Three entries are the minimum. By the add stage of G the cache has taken
-the result of G-1 as well, so it must still hold G-3 in its third position.
-The pipeline model fails with two entries, on the grants X, X, read-clear
-Y, Y, X, where the last X needs the result of the second X after two
-results of Y have pushed it out. Registering the hit data in the read stage would
-need only two entries, but it adds a 112-bit register and is not used. More
-entries hold only results that the macros already show. They cost area
-(about 360 cells an entry in each bank) but no throughput. The newest match
+``PENDING_ENTRIES`` counts the results the compare sees: the add stage,
+the write stage and ``PENDING_ENTRIES`` - 2 history registers, which shift
+once a cycle and carry a live bit. Only operations that change a counter
+(events and read-clears) set the live bits and the match flags. Reads and
+sweeps change nothing. A match on a read-clear gives zero. The newest match
 wins.
+
+Three is therefore the minimum and is exact. A fourth entry would hold the
+result of G-4, which the macro already returns, so larger sizes cost area
+(121 flops an entry in each bank) and buy nothing. The trial synthesis
+(runs/trial_synthesis.rst) gives 51,121 cells at 3 entries, 52,660 at 4,
+53,330 at 5 and 54,950 at 6, and the top sets ``PENDING_ENTRIES`` = 3.
 
 Each entry has a valid bit in flops, cleared by reset. Macro data of an
 entry whose valid bit is clear is taken as zero, so counting starts in the
@@ -207,29 +215,38 @@ Each bank grants one operation a cycle, in this order:
 
 #. Old-epoch queue heads, round-robin over the lanes. While one is left,
    nothing else is granted.
-#. A forced grant. When events have won three grants in a row while a
-   management operation or an overdue sweeper waited, the next grant goes to
-   the overdue sweeper, or else to management.
+#. A forced grant. A two-bit counter (``event_run``) counts event grants
+   in consecutive cycles and stops at 3. Any cycle without an event grant
+   clears it. When it stands at 3 and an overdue sweep or a management
+   operation is eligible, the grant goes to the overdue sweeper if it can
+   issue, or else to management.
 #. Events, round-robin over the four lanes.
 #. A management operation.
 #. A sweep.
 
-An operation that needs a copy slot is not eligible while no slot is free to
-it (see `Copy slots`_). A read-clear is not eligible from the cut until the
-sweeper's start condition holds, and a clear-all not until the bank's copy
-is complete (see `Snapshot`_). The round-robin pointer moves past the winner
-only, and a forced grant leaves it alone.
+An operation that needs a copy slot is not eligible while the slots it may
+use are taken (see `Copy slots`_). A read-clear is held after the cut (see
+`Copy rules`_), and a clear-all while a copy is pending. The round-robin
+pointer moves past the winning lane only, and a forced grant leaves it
+alone.
 
 Management is not one of the round-robin requesters. If it were, an overdue
 sweep and a management read could take the two grants ahead of a pair of
 events, and the second event would wait three cycles.
 
+The sweeper ranks last, so management must not be granted in a bank again
+within three cycles of its last grant there, or management alone could hold
+off the sweeper. Management sends one request at a time and launches the
+next only after the response, so as built its grants in one bank are at
+least 6 cycles apart (G+3 response, G+4 push, G+5 next header, G+6 next
+operation at the bank).
+
 Under the traffic rule a bank never grants events in three cycles in a row,
 because a run of three would need three events to arrive within four
 cycles. Forced grants therefore occur only outside the rule, and a
-management operation that needs no copy slot and is not held waits at most
-two cycles. Outside the rule it waits for at most three event grants at a
-time, and the overdue sweeper can delay it only until the copy is done.
+management operation that is not held waits at most two cycles. Outside the
+rule it waits for at most three event grants at a time, and the overdue
+sweeper can delay it only until the copy is done.
 
 Traffic rule
 ------------
@@ -243,20 +260,22 @@ The derivation:
 * Under the rule no forced grant occurs (see `Arbitration`_), so management
   and the sweeper take only cycles in which no event is eligible. An event
   then waits only for other events. Because at most two events arrive in
-  any four cycles, at most one other event is ahead of it, and w is at most
-  1.
-* Events never wait for a copy slot. A pair of events needs four store
-  writes in four cycles, which is what the writer does. Sweeps and
-  management copies take a slot only while three are free, so a pair of
-  events always finds its two.
+  any four cycles, at most one other event is ahead of it.
+* Sweeps and management copies take a slot only while three are free, so
+  two slots are kept for events. The writer stores a copy's byte word at
+  its add stage and its packet word in the next cycle without a byte word.
+  The slot check for events is conservative
+  (see `Copy slots`_) and can cost an event one cycle, which the bound
+  w of 2 absorbs. In simulation of the bank unit with spread random traffic
+  the largest wait measured was 1.
 * A lane sends at most one event every two cycles, and each is granted
   within two cycles of reaching the head, so a two-entry queue never fills.
 
 The 8-cycle limit of the block implementation specification, section Known
-risks, is met with a cycle to spare, since under the rule the counter is
-written by the end of cycle 6. Any later snapshot includes the event
-because old-epoch operations are granted before the sweep or copy of their
-entry (see `Snapshot`_).
+risks, is met, since under the rule the counter is written by the end of
+cycle 7, and by the end of cycle 6 without a slot stall. Any later snapshot
+includes the event because old-epoch operations are granted before the
+sweep or copy of their entry (see `Snapshot`_).
 
 Outside the rule a queue can fill, and events are then dropped and counted.
 A bank that gets an event in every cycle is such a case.
@@ -264,29 +283,29 @@ A bank that gets an event in every cycle is such a case.
 Clear-all
 ---------
 
-CLEAR_ALL reaches each bank as an operation, which takes no copy slot and
-writes nothing. At its grant G the bank clears every valid bit and
-invalidates the cache and the previous-result register, all at the end of
-G. Every operation granted before it and still in flight is cancelled:
+CLEAR_ALL reaches each bank as an operation, which takes no copy slot,
+reads no macro and writes nothing. At the end of its grant cycle G the bank
+clears every valid bit and every history live bit, and it cancels every
+operation granted before it that is still in flight by clearing its update
+flags:
 
-* the write of G-3, on the same edge, neither writes as valid nor sets its
-  valid bit
-* the result of G-2, in the add stage during G, enters neither the cache,
-  the previous-result register nor the write stage
-* G-1 is marked cancelled and its result is dropped
+* the write of G-3, on the same edge, still reaches the macros, but its
+  valid bit stays clear
+* the result of G-2, in the add stage during G, is neither written nor
+  entered into the history
+* G-1, in the read stage during G, loses its update flag, so its result is
+  neither forwarded nor written
 
-This matters because a result that entered the cache after the clear would
-be forwarded to the next update of the entry, and a cache hit overrides the
+This matters because a result that was forwarded after the clear would
+reach the next update of the entry, and a forwarded value overrides the
 masked macro data. DROPPED_CELLS still counts a cancelled dropped cell,
 because it counts at the add stage. The clear-all responds with zeros.
 
 Reads and read-clears granted before the clear-all keep their values from
-before it. G-2 and G-3 compute before the invalidation and are right, but
-G-1 would compute after it without its forwarding. A clear-all is therefore
-never granted in the cycle after a management read or read-clear. This holds
-because management issues one request at a time and the next only after the
-response, at least three cycles after the grant. The bank checks it with an
-assertion.
+before it. A read granted in G-1 has made its compare and registered its
+value by the end of G, before the invalidation takes effect, so it needs no
+further rule. The bank refuses a clear-all in the cycle in which it sees the
+cut and while a copy is pending.
 
 Snapshot
 ========
@@ -299,11 +318,12 @@ takes it when snapshot_enable is 1, no bank has a copy pending and no export
 is under way. The cycle in which it takes the tick is the cut cycle C. The
 epoch bit flips and EPOCH_COUNT increments at the end of C, so events
 registered at the end of C or earlier carry the old epoch and later events
-carry the new one. The banks see the cut one cycle later, in C+1, and raise
-``copy_busy`` then. A management operation or sweep takes the epoch bit of
-its grant cycle, so one granted before the bank sees the cut is an old-epoch
-operation. It needs no copy and counts into the snapshot. A tick that is not
-taken while snapshots are enabled is an overrun.
+carry the new one. The banks see the cut one cycle later, in C+1, raise
+``copy_busy`` then, and clear their copied maps and sweep pointers at the
+end of C+1. A management operation granted up to C+1 takes no copy slot,
+because no copy is open yet, and counts into the snapshot as an old-epoch
+operation. A tick that is not taken while snapshots are enabled is an
+overrun.
 
 Copy rules
 ----------
@@ -314,58 +334,68 @@ holds every entry's value with exactly the old-epoch events applied.
 * Old-epoch heads win arbitration. Every old-epoch event of a bank is
   granted before any new-epoch operation of that bank, because old-epoch
   events reach the heads first.
-* The copied map (one bit per entry) is read and set at grant, for events,
-  read-clears and sweeps alike. A second operation on the same entry one
-  cycle later already sees the bit set.
+* The copied map (one bit per entry) is read and set in the read stage,
+  for events, read-clears and sweeps alike. Operations pass the read stage
+  one a cycle in grant order, so this is the same as a check at grant. A
+  second operation on the same entry one cycle later already sees the bit
+  set. An operation that may copy takes a slot at grant and returns it in
+  the read stage if its entry was already copied.
 * A new-epoch event on an entry not yet copied hands the value before its
   update to the snapshot writer.
 * A read-clear on an entry not yet copied hands the value before the clear
   to the snapshot writer.
-* A read-clear is not granted from C until the sweeper's start condition
-  holds. Old-epoch events can still be in a lane or crossbar register until
-  then, and a read-clear granted ahead of them would leave them out of the
-  snapshot.
-* A clear-all is not granted from C until the bank's copy is complete. The
-  check is made at the bank's grant, because a clear-all that management
-  issued just before the cut can reach the grant just after it.
+* A read-clear is not granted from C+2 until the sweeper's start condition
+  holds and at least three slots are free. Old-epoch events can still be in
+  a lane or crossbar register until then, and a read-clear granted ahead of
+  them would leave them out of the snapshot. As built, the three-slot check
+  applies to every read-clear while the copy is open, even when its entry
+  is already copied.
+* A clear-all is not granted in C+1 nor until the bank's copy is complete.
+  The check is made at the bank's grant, because a clear-all that
+  management issued just before the cut can reach the grant just after
+  it.
 * Old-epoch events and plain reads never copy. A read returns the counter
   with every operation granted before it.
 
 Sweeper
 -------
 
-The sweeper issues a read operation, with the same forwarding as any other,
-for the lowest-numbered entry not yet copied. It may start two cycles after
-the bank sees the cut, when the lane and crossbar registers hold only
-new-epoch events, and once no old-epoch head is left. The start condition is
-checked in each cycle and held once met. The sweeper then uses cycles in
-which nothing else is eligible, and it needs at least three free copy
-slots. If the bank's copy is still pending 256 cycles after the bank saw the
-cut, the sweeper is overdue and takes forced grants (see `Arbitration`_), so
-a bank that is busy in every cycle still finishes its copy. The forced grant
-counts lost grants rather than a free-running phase, so no cycle is wasted
-while the sweeper cannot issue.
+The sweeper walks the entries in order and issues a read operation, with
+the same forwarding as any other, for each entry not yet copied. It steps
+over an entry that is already copied at one entry a cycle, whatever else
+the bank grants. It may issue from C+3, two cycles after the bank sees the
+cut, when the lane and crossbar registers hold only new-epoch events, in
+any cycle in which no old-epoch head is left. It then uses cycles in which
+nothing else is eligible, and it needs at least three free copy slots.
+
+A copy-age counter starts at the cut and stops at 255. From C+257, 256
+cycles after the bank saw the cut, the sweeper is overdue and takes forced
+grants (see `Arbitration`_), so a bank that is busy in every cycle still
+finishes its copy. The forced grant waits for a run of event grants rather
+than a free-running phase, so no turn is lost while the sweeper cannot
+issue.
 
 Copy slots
 ----------
 
 The snapshot writer writes one word a cycle into the single-port store, two
-words for each entry. It has four copy slots. A slot is taken at grant, the
-copy value enters it at the end of the add stage (G+2), and the writer
-writes the bytes to ``{0, entry}`` in G+3 at the earliest and the packets to
-``{1, entry}`` in the next cycle. The writer serves slots in grant order and
-finishes both words of one entry before it starts the next. A slot is freed
-at the end of its second write, so a grant in the next cycle can take it.
-The free count that a grant sees is the count at the start of its cycle.
+words for each entry. It has four copy slots. A slot is taken at grant. In
+the add stage (G+2) the copy writes its byte word to ``{0, entry}`` straight
+from the adder's operand, and its packet word waits in the slot. The writer
+writes waiting packet words to ``{1, entry}`` in grant order, in cycles with
+no byte word. A slot is freed at the end of its packet write, so a grant in
+the next cycle can take it. The free count that a grant sees is the count
+at the start of its cycle.
 
-* An event may take any free slot. An event that needs a copy is not
-  eligible while no slot is free, and there is no bypass.
-* A sweep or a management copy takes a slot only while at least three are
-  free, which keeps two for a pair of events.
+* A new-epoch event is not eligible while all four slots are taken, even
+  if its entry is already copied. There is no bypass.
+* A sweep or a read-clear takes a slot only while at least three are free,
+  which keeps two for a pair of events.
 
-A bank copy is done, and ``copy_busy`` falls, when every entry is copied and
-the last slot's second word is written. No old-epoch operation is in flight
-then.
+``copy_pending`` falls at the end of the first cycle in which the sweeper
+has passed the last entry and every slot is free. ``copy_busy`` is
+``copy_pending`` or the bank's cut pulse, so it is high from C+1 until the
+copy is done. No old-epoch operation is in flight then.
 
 Export pipeline
 ---------------
@@ -415,35 +445,44 @@ slowest bank.
    * - Case
      - Last store write of the bank
    * - Idle bank
-     - First sweep granted in C+3. Two sweep slots each carry one entry
-       every five cycles (grant, three cycles to the writer, two writes, and
-       a free cycle before the next grant), so 128 entries take about 320
-       cycles and the last write is in C+324.
+     - Sweeps are granted in pairs from C+3. A pair granted in g and g+1
+       writes its byte words in g+2 and g+3 and its packet words in g+4
+       and g+5, and the next pair can start in g+5. Two entries take five
+       cycles, so the 64th pair is granted in C+318 and C+319 and the last
+       write is in C+323.
    * - Bank busy in every cycle
-     - No free cycle before the sweeper is overdue in C+257. The first
-       forced grant comes by C+260, and one sweep follows every four
-       cycles. The 128th sweep is granted by C+768 and its last write is in
-       C+772.
+     - No free cycle before the sweeper is overdue in C+257. From then a
+       forced sweep follows every three event grants, one every four
+       cycles, and its two words are written in g+2 and g+3. At most 128
+       sweeps are needed, so the last is granted by C+765 and the last
+       write is in C+768.
    * - Any other load
      - Between the two. Entries copied by events shorten the sweep. After
        C+257 a forced grant that cannot go to the sweeper for want of three
        free slots means that the writer holds at least two entries, so at
        least one entry is finished in every four cycles either way.
 
-After the last bank lowers ``copy_busy`` the formatter starts the header,
-which passes a skid register and the output flop and may wait behind one
-response beat. We allow 8 cycles for this.
+In simulation of the bank unit, a bank busy in every cycle across a cut
+finished its copy in 737 cycles, inside the bound of the second row.
 
-* The header is on ``mgmt_out_tdata`` at most 780 cycles (693 ns) after the
-  cut with ``mgmt_out_tready`` high, and about 332 cycles (295 ns) after it
-  when every bank is idle.
-* The formatter reads the byte word and then the packet word of each entry
-  from one store, so it sends one entry beat every two cycles. The packet
-  takes 1 + 2 x 512 = 1,025 cycles, and we allow up
-  to 1,032 cycles (917 ns) with ``mgmt_out_tready`` high.
-* A tick is therefore always taken when ticks come at least 1,812 cycles
-  (1.61 us) apart and the egress is never held. Faster or held, a tick can
-  be an overrun.
+With the last store write in W, ``copy_pending`` falls at the end of W+1,
+the formatter sees every copy done in W+2 and offers the header in W+3, and
+the header is on the port in W+4. If a response beat is waiting and the
+last packet was an export, the egress sends the response first, which adds
+one cycle. With ``mgmt_out_tready`` high:
+
+* The header is on ``mgmt_out_tdata`` at most 773 cycles (687 ns) after the
+  cut cycle, and 327 or 328 cycles after it when every bank is idle.
+* Entry reads start in the cycle after the header is accepted. The formatter
+  reads the byte word and then the packet word of each entry from one
+  store, so the first entry beat is on the port five cycles after the
+  header and one follows every two cycles. The packet occupies the port for
+  1 + 4 + 2 x 511 + 1 = 1,028 cycles, from the header to the last entry
+  beat.
+* The formatter is idle again in the cycle in which the last entry beat
+  reaches the port. A tick is therefore always taken when ticks reach the
+  formatter at least 1,800 cycles (1.60 us) apart and the egress is never
+  held. Faster or held, a tick can be an overrun.
 
 Histograms
 ==========
@@ -466,27 +505,34 @@ priority encode of the 24-bit occupancy.
      - Bin found, word address ``{link, bin[3:1]}`` formed, sample granted,
        read address to the macro
    * - 2
-     - read
-     - Macro data returns, address compared with the operations in flight
+     - lookup
+     - Macro data returns. The address is compared with the operations in
+       the add stage, the write stage and the one written last cycle, and
+       the newest match, or the macro data masked by the valid bit, is
+       registered
    * - 3
      - add
-     - Old word chosen, half ``bin[0]`` incremented with saturation, result
-       registered and entered into the forward path
+     - Old word is the previous result if the add stage matched, else the
+       registered word. Half ``bin[0]`` is incremented with saturation and
+       the result registered
    * - 4
      - write
-     - Macro written, word valid bit set
+     - Macro written and word valid bit set for a sample, valid bit cleared
+       for a read-clear, response from the result register
 
 A sample is in its word by the end of cycle 4. Samples are granted first,
-and management operations use the cycles without a sample. Because
-management operations fill the gaps between samples, operations on one
-word can be one, two or three grants apart, so the unit forwards from every
-operation in flight as the bank does, from the previous result and from the
-results of the two operations before it.
+and a management operation is granted (``op_ready``) only in a cycle without
+a sample. Its response follows exactly three cycles later. Because
+management operations fill the gaps between samples, operations on one word
+can be one, two or three grants apart, and the unit forwards from all three.
 
-Each word has a valid bit in flops, cleared by reset and by a clear-all.
-A clear-all cancels every operation granted before it and still in flight,
-with the same rule as in the banks. A read-clear returns the word and
-clears both bins.
+Each word has a valid bit in flops, cleared by reset and by a clear-all. A
+clear-all takes effect at the end of its lookup stage. It clears the valid
+bits and cancels the two operations granted before it (in the add and write
+stages) and the held result, which are then neither forwarded nor marked
+valid. Their responses still go out, and the clear-all itself returns zero.
+A read-clear returns the word and clears both bins by clearing the word's
+valid bit.
 
 Link status
 ===========
@@ -527,10 +573,11 @@ zero, which gives every word a defined value. Reset clears the pre-counters
 by running that flush with the pulses dropped, which costs one gate for
 each slot rather than one for each counter bit.
 
-Management reads and read-clears of a word are accepted only in its slot
-and go through the flush pipeline with it. They return the word with the
-slot's counts added, so a request never races a flush. A request waits at
-most 47 cycles for its slot and two more for its value.
+Management reads and read-clears of a word are accepted (``op_ready``) only
+in its slot and go through the flush pipeline with it. They return the word
+with the slot's counts added, so a request never races a flush. A request
+waits at most 47 cycles for its slot, and its response leaves at most 49
+cycles after the operation reaches the group.
 
 A group's clock runs while a pulse of the group is registered, while a
 management operation waits, and for one rotation after the last pulse, by
@@ -544,19 +591,28 @@ The engine presents the type-1 count that it flushes in each word-0 slot
 Management and egress
 =====================
 
-Management takes one request at a time. It parses the header beat, checks
-the opcode, length and address in the order that the interface
-specification gives, and hands the operation to its unit. Counter requests
-go to bank ``link[1:0]``, histogram requests to the lane's unit, and
-link-status requests to group ``link[5:4]``. CLEAR_ALL goes to all banks and
-histograms, and its response waits for the last of them. The response
-enters a queue of a few beats, and ``mgmt_in_tready`` falls when the queue
-cannot take another response.
+Management takes one request at a time. The ingress beat register takes at
+most one beat every two cycles, because ``mgmt_in_tready`` is a flop that
+is low in the cycle after every transfer. The parser checks the opcode,
+length and address in the order that the interface specification gives and
+hands the operation to its unit in the cycle after the header is taken.
+Counter requests go to bank ``link[1:0]``, histogram requests to the lane's
+unit, and link-status requests to group ``link[5:4]``. CLEAR_ALL goes to all
+four banks and all four histograms, and its response waits for all eight.
+Management drops a unit's ``op_valid`` in the cycle after its ``op_ready``.
 
-The egress merges the response queue and the export packet. It switches
-source only after a beat with ``tlast``, and when both wait it takes the
-other source than the last one. A skid register and the output flops sit at
-the east edge, so every ``mgmt_out_*`` output comes straight from a flop and
+A header is taken only while the response queue, which has two entries, has
+room, and the response is pushed one cycle after the unit answers. The next
+header may wait in the beat register while a request executes.
+``mgmt_in_tready`` is low while that register holds a beat not yet taken,
+in the cycle after a transfer, and while the queue is full or becomes full
+in that cycle.
+
+The egress (``tlm_egress``) sits inside the export formatter, on its gated
+clock. It merges the response queue and the export packet, switches source
+only after a beat with ``tlast``, and when both wait it takes the other
+source than the last one. A skid register and the output flops sit at the
+east edge, so every ``mgmt_out_*`` output comes straight from a flop and
 upstream ready does not depend on ``mgmt_out_tready`` in the same cycle.
 
 ``mgmt_in_tready`` and ``mgmt_out_tvalid`` are flops cleared asynchronously
@@ -693,8 +749,10 @@ from a TICK that the reset cancelled.
 the request and clears the software synchronizer, and the release adds
 three. Nothing on the ``ts_clk`` side depends on the core side's
 acknowledge falling during the reset, because its acknowledge synchronizer
-keeps sampling, so the handshake gives no reason for more. The 8 cycles
-leave margin for a late resolving release.
+keeps sampling, so the handshake gives no reason for more. The logic
+itself needs 2 cycles, one edge in reset after an assertion that may come
+just before an edge. The 8 cycles leave margin for a late resolving
+release.
 
 Both resets together need each its own length, and they may be released in
 either order. If ``ts_rst_n`` is released first, an epoch pulse taken while
@@ -720,9 +778,10 @@ Clock gating
 ``ts_clk``. Gates sit near the root, one for each of the following:
 
 * each counter bank (4)
+* each snapshot store (4)
 * each histogram unit (4)
 * each link-status group (4)
-* the export formatter and egress (1)
+* the export formatter with the egress (1)
 * management (1)
 
 Each gate is enabled while its unit is in reset, when work reaches it from
@@ -730,8 +789,10 @@ outside in the current cycle, and while a busy flop of the unit is set. The
 enable is computed in cycle t and gates the edge that ends cycle t. The
 logic that computes enables, the lanes, the crossbar, the link-status
 pulse registers, the reset synchronizers, the timestamp core side and the
-status register stay on the ungated clock. The status register is there so that a status event is never
-missed while management is idle, and the alarm bit of ECO 2 will join it.
+status register stay on the ungated clock. The status register is there so
+that a status event is never missed while management is idle, and the alarm
+bit of ECO 2 will join it. On ``ts_clk`` one gate clocks the ToD hold
+register.
 
 Finer gating comes from load enables. The lane and crossbar data registers
 load only with a valid event, a link-status group's clock stops once every
@@ -748,7 +809,7 @@ Idle power
 
 The standard-cell power with links up and no traffic must stay within 15%
 of full load, and leakage counts on both sides. At idle every gate above is
-closed, so what remains is the clock trunk to the 14 gates, the ungated
+closed, so what remains is the clock trunk to the 18 gates, the ungated
 leaves and the leakage of every cell. The largest ungated group is the 384
 link-status pulse registers. The rest are mostly valid bits, pointers and
 synchronizers. Leakage is therefore the term that decides the ratio, and SLVT
@@ -794,12 +855,15 @@ Size
      -
      - 7,116.0
 
-The sizes are those of the kit's LEF views. We expect about 7,700 um2 of
-standard cells for about 50,000 cells. At a starting utilization of 46%,
-counting cells, taps and macros over the core, the core is
-(7,700 + 7,116) / 0.46 = 32,209 um2. A 2:1 outline gives about 254 by 127 um,
-wide side north and south, with macros on 22% of it. The first synthesis
-fixes the cell area and therefore the outline.
+The sizes are those of the kit's LEF views. The trial synthesis at
+``PENDING_ENTRIES`` = 3 gives 6,884 um2 of standard cells
+(runs/trial_synthesis.rst). At a starting utilization of 46%, counting cells
+and macros over the core, the core is (6,884 + 7,116) / 0.46 = 30,435 um2,
+and a 2:1 outline gives about 247 by 123 um, wide side north and south, with
+macros on 23% of it. The floorplan script swaps every flop for its scan
+version before it sizes the core, and the scan flops are larger, so the
+outline it builds is somewhat larger than this estimate. It computes the
+outline from the cell area after the swap, on the row and site grid.
 
 Bands
 -----
@@ -807,30 +871,38 @@ Bands
 Each band follows its data. Pulses come from the north, lanes from the
 west, management from the east, and the timestamp from the south.
 
-* North band, about 34 um high. The four link-status groups, each with its
-  ``fakeregfile_64x64`` against the north edge under its pin span and its
-  pre-counters beside and below it.
-* Middle band, about 48 um high. Lanes and crossbar at the west edge, the
-  four banks west to east, then the export formatter and management at the
-  east edge. In each bank the byte and packet macros face each other across
-  the bank's logic, one of them mirrored.
-* South band, about 45 um high. The four histogram macros in the west, near
-  the sample pins, the four snapshot stores under their banks, and the
-  timestamp capture and reset synchronizers near their south pins.
+``flow/floorplan.tcl`` places every macro by query, in three bands:
+
+* South band, from the south edge. The four histogram macros at the west
+  end in two facing pairs (MY, R0, MY, R0), with their logic in the channel
+  of each pair. The four snapshot stores (R0) sit at the east end of their
+  banks' spans, each directly under its bank's packet macro. The timestamp
+  capture and reset synchronizers sit near their south pins.
+* Middle band, one row above the stores (42 um). Lanes and crossbar at the
+  west edge above the histograms, then the four banks west to east, then
+  the export formatter and management in the east tenth of the width. In
+  each bank the byte macro (MY) stands at the west end and the packet
+  macro (R0) at the east end, facing each other across the bank's logic.
+  The next bank's byte macro stands back to back with the packet macro.
+* North band. Each ``fakeregfile_64x64`` (R0) against the north edge, one
+  channel short of the east end of its group's quarter of the width, so its
+  pre-counters sit west of it and below the group's pulse pins.
 
 The snapshot stores do not fit in the middle band. A row of twelve macros,
 each with its pins toward logic, needs at least six logic channels of 14 um
-or more, which is 133.8 + 6 x 14 = 217.8 um of the 254 um width before the
-lanes, crossbar, export formatter and management. A bank also holds about
-1,700 flops by a count of its registers at ``PENDING_ENTRIES`` = 4, which at
-the middle band's height needs a channel of about 29 um, not 14. The stores
-therefore sit in the south band under their banks. Their write port lies one
-macro height from the bank logic, and their read data is registered next to
-each store before it travels east to the formatter.
+or more, which is 133.8 + 6 x 14 = 217.8 um of the 247 um width before the
+lanes, crossbar, export formatter and management. Under the packet macro the
+store's write port lies one macro height from the bank logic, and its read
+data is registered next to the store before it travels east to the
+formatter.
 
 Macros keep their pins (all on the left edge, M4) toward their logic, and
-are placed only in orientations R0 and MY. Channels between macros are
-either under 1 um or at least 14 um wide, so that they can hold tapped rows.
+are placed only in orientations R0 and MY. Channels between macros, and
+between a macro and the core edge, are either under 1 um or at least 14 um
+wide, so that they can hold tapped rows. The script stops with an error if
+a placement breaks this rule. Rows stop 2 um short of every macro, and a
+soft blockage 4 um deep along each macro's pin edge leaves room for the
+repair and hold buffers at the SRAM pins.
 
 Pins
 ----
@@ -844,22 +916,26 @@ Pins
      - Content
    * - West
      - 312
-     - ``ev0`` to ``ev3`` beside the middle band, near the crossbar, then
-       ``smp0`` to ``smp3`` beside the south band, near the histograms
+     - ``smp0`` to ``smp3`` from 3 um above the histogram macros, then
+       ``ev0`` to ``ev3`` above them, at a 0.24 um pitch
    * - North
      - 384
-     - ``ls_pulse`` in link order, link 0 at the west end, one group's 96
-       pins over its 63.5 um span
+     - ``ls_pulse`` in link order, link 0 at the west end, evenly over the
+       core width, so each group's 96 pins span its quarter
    * - East
      - 198
-     - Management ingress and egress
+     - Management egress in the lower half, ingress in the upper half
    * - South
      - 87
-     - ``ts_tod``, ``ts_epoch``, clocks, resets, scan and test pins
+     - ``ts_tod``, ``ts_epoch``, ``ts_clk``, ``ts_rst_n`` and chain 7 east
+       of the last store, and ``core_clk``, ``core_rst_n``, ``test_mode``,
+       ``scan_en`` and the ports of chains 0 to 6 in the gap between
+       stores 1 and 2
 
-West and east pins use M4, north and south pins M5. Signal routing uses M1
-to M7. The power mesh is on M8 and M9, with the rails and the straps that
-reach them and the macros' M4 pins below it.
+West and east pins use M4, north and south pins M5. Signal routing uses M2
+to M7 and the clock M4 to M7. The power mesh is on M8 and M9, with the
+rails on M1 and M2 and straps on M5 to M7 that reach them and the macros'
+M4 pins below it.
 
 Power grid
 ----------
@@ -891,8 +967,8 @@ derate that we apply to a typical view. Setup is 50 ps.
   the bank and histogram read data passes only the valid mask and the
   forward select before its register.
 * A path from a flop to a macro input has about 888.9 - 27 - 50 = 812 ps
-  before derate. The bank's grant path (arbiter, copied map lookup, slot
-  check, address select) ends here and is the deepest of these.
+  before derate. The bank's grant path (queue heads, arbiter, slot check,
+  address select) ends here and is the deepest of these.
 
 Inputs and outputs
 ------------------
@@ -980,12 +1056,17 @@ counter, response and snapshot entry against a reference, and that copies
 complete and management is answered from every state.
 
 ``murphi/bank_pipe.m`` runs one rule per ``core_clk`` cycle, with the
-lanes, queues, arbiter, the grant, read, add and write stages, the
-previous-result register, a cache of three entries, valid bits, copy slots,
-writer, sweeper with its forced grant, and the clear-all and read-clear
-holds. It checks the old value of every operation at its add stage, every
-copy and store word, that no new-epoch operation is granted while an
-old-epoch event is left, and bounded waits for management and the sweeper.
+lanes, queues, the arbiter of `Arbitration`_ (old-epoch heads, forced grant
+after three event grants, lanes, management, sweep), the grant, read, add
+and write stages, the previous-result register, a cache of three entries,
+valid bits, copy slots, the writer with its byte word at the add stage,
+the sweeper with its forced grant, and the clear-all and read-clear holds.
+Management returns to the bank no sooner than four cycles after its grant.
+It checks the old value of every operation at its add stage, every copy and
+store word, that no new-epoch operation is granted while an old-epoch event
+is left, that a waiting management operation loses at most three grants in
+a row to events and none to a sweep that is not forced, and that a ready
+sweeper loses at most eight grants in a row.
 
 .. list-table::
    :header-rows: 1
@@ -998,14 +1079,16 @@ old-epoch event is left, and bounded waits for management and the sweeper.
      - 4,826,304
      - 133 s
    * - ``bank_pipe.m``
-     - 9,232,966
-     - 191 s
+     - 11,076,946
+     - 208 s
 
 Both pass. With one rule broken on purpose (a two-entry cache, the copied
 bit set at the add stage, no clear-all cancellation, no read-clear hold, no
-forced sweep), the models fail with a counterexample. Each counterexample is
-a directed case of ``bank_cases`` (see the design review). The pipeline model has less than two minutes of margin, so
-anything added to it needs a cut elsewhere.
+forced sweep), the models fail with a counterexample, and the design review
+names the bench run that repeats each one. A copy of the pipeline model with
+management in the round robin and a check on event waits finds an event
+that waits three cycles (614,106 states). The pipeline model has about 90 s
+of margin, so anything added to it needs a cut elsewhere.
 
 To fit the time limit the models leave out:
 
@@ -1021,13 +1104,16 @@ To fit the time limit the models leave out:
 * time: a starvation limit of 4 cycles instead of 256, no export duration,
   no store read port, no overrun counting and no timestamp crossing
 * waits: event queue waits, the bound of w and the 8-cycle latency are not
-  checked
+  checked by ``make model``
+* forwarding: the model forwards from a cache of three results taken at
+  the add stage and shifted once for each result, where the RTL compares
+  in the read stage against the add stage, the write stage and a history
+  register shifted once a cycle. Both cover the three operations granted
+  before a read, but the RTL's form is checked only by the bench.
+* conservative slot checks: the model lets a new-epoch event on a copied
+  entry and a read-clear of a copied entry go without free slots, where
+  the RTL stalls them
 * reset, clock gating, histograms and link-status groups
-
-The pipeline model still ranks management in the round-robin with the lanes.
-Its data, order and deadlock results do not depend on that rank, but its
-bound on management waits was checked for that arbitration, not for the one
-given in `Arbitration`_.
 
 These parts rest on the bench runs instead.
 
