@@ -1,0 +1,112 @@
+DESIGN := mesite_tlm
+THREADS ?= 4
+BUILD_DIR ?= build/$(DESIGN)
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+export THREADS BUILD_DIR FLOW_HOME
+export TMPDIR := /tmp
+
+# SOURCES
+# The design file lists the RTL in read order. Until it exists, the package goes first.
+DESIGN_FILE := designs/$(DESIGN).json
+RTL_FILES ?= $(if $(wildcard $(DESIGN_FILE)),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))'),rtl/tlm_pkg.sv $(filter-out rtl/tlm_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+export RTL_FILES
+
+OPENROAD_SCRIPTS := flow/kit.tcl flow/openroad.tcl constraints/func.sdc
+TIMED := /usr/bin/time -f "elapsed %e s, peak memory %M kB"
+
+# A stage reruns when the content of its inputs changes, not their dates. Each stamp holds the inputs' checksums
+# and is rewritten only when they differ.
+define stamp
+	@mkdir -p $(BUILD_DIR)/logs
+	@md5sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all ci synth floorplan scan place clean check_floorplan test_check_floorplan FORCE
+
+all: place
+
+# SYNTHESIS
+synth: $(BUILD_DIR)/1_synth.v
+
+$(BUILD_DIR)/synth.sum: FORCE
+	$(call stamp,flow/synth.tcl flow/kit.tcl $(RTL_FILES))
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.sum
+	$(TIMED) yosys -q -l $(BUILD_DIR)/logs/1_synth.log -c flow/synth.tcl 2>&1 | tail -1 | tee -a $(BUILD_DIR)/logs/1_synth.log
+
+# FLOORPLAN, SCAN SWAP, MACROS, PINS, TAPS, POWER GRID
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+
+$(BUILD_DIR)/floorplan.sum: FORCE
+	$(call stamp,flow/floorplan.tcl $(OPENROAD_SCRIPTS))
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/floorplan.sum
+	$(TIMED) openroad -no_splash -exit flow/floorplan.tcl > $(BUILD_DIR)/logs/2_floorplan.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/2_floorplan.log; exit 1)
+	tail -1 $(BUILD_DIR)/logs/2_floorplan.log
+
+# SCAN STITCHING
+scan: $(BUILD_DIR)/3_scan.odb
+
+$(BUILD_DIR)/scan.sum: FORCE
+	$(call stamp,flow/scan.tcl $(OPENROAD_SCRIPTS))
+
+$(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/scan.sum
+	$(TIMED) openroad -no_splash -exit flow/scan.tcl > $(BUILD_DIR)/logs/3_scan.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/3_scan.log; exit 1)
+	tail -1 $(BUILD_DIR)/logs/3_scan.log
+
+# PLACEMENT
+place: $(BUILD_DIR)/4_place.odb
+	CHECK_DESIGN=$< CHECK_STAGE=placed openroad -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(BUILD_DIR)/logs/4_place_check.log 2>&1 || (cat $(BUILD_DIR)/logs/4_place_check.log; exit 1)
+	grep -v '^\[INFO' $(BUILD_DIR)/logs/4_place_check.log
+
+$(BUILD_DIR)/place.sum: FORCE
+	$(call stamp,flow/place.tcl flow/picture.tcl $(OPENROAD_SCRIPTS))
+
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_scan.odb $(BUILD_DIR)/place.sum
+	$(TIMED) openroad -no_splash -exit flow/place.tcl > $(BUILD_DIR)/logs/4_place.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/4_place.log; exit 1)
+	tail -1 $(BUILD_DIR)/logs/4_place.log
+	PICTURE_ODB=$@ PICTURE_PNG=$(BUILD_DIR)/reports/4_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash flow/picture.tcl > $(BUILD_DIR)/logs/4_place_picture.log 2>&1
+	test -s $(BUILD_DIR)/reports/4_place.png
+
+# FLOORPLAN AND SCAN TARGETS
+# The floorplan is held to the targets as floorplanned and again once globally placed and stitched.
+check_floorplan: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_scan.odb
+	CHECK_DESIGN=$(BUILD_DIR)/2_floorplan.odb CHECK_STAGE=floorplan openroad -no_splash -exit scripts/check_floorplan.tcl \
+	  2>&1 | tee $(BUILD_DIR)/logs/check_floorplan.log
+	CHECK_DESIGN=$(BUILD_DIR)/3_scan.odb CHECK_STAGE=placed openroad -no_splash -exit scripts/check_floorplan.tcl \
+	  2>&1 | tee -a $(BUILD_DIR)/logs/check_floorplan.log
+
+# The check must reject a floorplan with one pin on the wrong edge.
+test_check_floorplan: $(BUILD_DIR)/2_floorplan.odb
+	mkdir -p $(BUILD_DIR)/cases
+	CASE_SOURCE=$< CASE_OUTPUT=$(BUILD_DIR)/cases/pin_on_wrong_edge.odb \
+	  openroad -no_splash -exit tests/cases/pin_on_wrong_edge.tcl > $(BUILD_DIR)/logs/case_pin_on_wrong_edge.log 2>&1
+	! CHECK_DESIGN=$(BUILD_DIR)/cases/pin_on_wrong_edge.odb CHECK_STAGE=floorplan \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD_DIR)/cases/pin_on_wrong_edge.txt 2>&1
+	grep -q '^FAIL pins on their edges' $(BUILD_DIR)/cases/pin_on_wrong_edge.txt
+	grep -q 'mgmt_out_tdata\[5\] is on the west edge, designed east' $(BUILD_DIR)/cases/pin_on_wrong_edge.txt
+	grep -c '^FAIL' $(BUILD_DIR)/cases/pin_on_wrong_edge.txt | grep -qx 1
+	@echo "check_floorplan rejects pin_on_wrong_edge"
+
+# CONTINUOUS INTEGRATION
+# The flow runs through global placement and scan stitching, which stops on an unconstrained endpoint, a constraint
+# that matches nothing, an illegal macro or an unconnected supply. The early sign-off reads that database.
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) scan check_floorplan test_check_floorplan
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_scan.odb
+
+# PROTOCOL MODELS
+-include murphi/model.mk
+
+clean:
+	rm -rf $(BUILD_DIR)
