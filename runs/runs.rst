@@ -1,0 +1,46 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ps, setup at SS
+in mode ``func`` with 5% derate and 27 ps uncertainty, hold at FF. Area is
+standard cells and macros in um2. Clocks are ideal before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - cells
+     - record
+   * - trial synthesis, ``PENDING_ENTRIES`` 3 to 6
+     - 838921f
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,999.6 (at 3)
+     - 51,121 (at 3)
+     - `trial_synthesis.rst <trial_synthesis.rst>`_
+   * - first placement
+     - 96f96ef
+     - detailed placement
+     - +11.6
+     - 0
+     - -13.8
+     - not routed
+     - not routed
+     - 15,519
+     - 52,829
+     - `first_placement.rst <first_placement.rst>`_
+
+The picture of each committed layout is made by ``flow/picture.tcl``
+(``make place`` writes it to ``build/mesite_tlm/reports/4_place.png``).
