@@ -28,7 +28,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all ci synth floorplan scan place clean check_floorplan test_check_floorplan FORCE
+.PHONY: all ci ci_function ci_flow ci_early picture synth floorplan scan place clean check_floorplan test_check_floorplan FORCE
 
 all: place
 
@@ -77,6 +77,11 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_scan.odb $(BUILD_DIR)/place.sum
 	  openroad -gui -no_splash flow/picture.tcl > $(BUILD_DIR)/logs/4_place_picture.log 2>&1
 	test -s $(BUILD_DIR)/reports/4_place.png
 
+# README PICTURE
+# The committed picture doc/img/mesite_tlm_placed.png is made here from the placed database.
+picture: $(BUILD_DIR)/4_place.odb
+	convert $(BUILD_DIR)/reports/4_place.png -resize 800x -colors 64 doc/img/mesite_tlm_placed.png
+
 # FLOORPLAN AND SCAN TARGETS
 # The floorplan is held to the targets as floorplanned and again once globally placed and stitched.
 check_floorplan: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_scan.odb
@@ -101,9 +106,21 @@ test_check_floorplan: $(BUILD_DIR)/2_floorplan.odb
 # The flow runs through global placement and scan stitching, which stops on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply. The early sign-off reads that database.
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	@passed=0; failed=0; \
+	for step in ci_function ci_flow ci_early; do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci_function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_function
+
+ci_flow:
 	$(MAKE) scan check_floorplan test_check_floorplan
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_scan.odb
+
+ci_early: $(BUILD_DIR)/3_scan.odb
+	signoff run signoff/$(DESIGN).toml --early $< -j $(THREADS) --out build/signoff/ci_early
 
 # PROTOCOL MODELS
 -include murphi/model.mk

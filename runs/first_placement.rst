@@ -5,7 +5,8 @@ First placement of the full design
 ``PENDING_ENTRIES = 3`` through synthesis (130 s), floorplan (24 s), scan
 swap and global placement with stitching (77 s) and timing-driven
 placement with repair (629 s, 2.6 GB peak). The picture of the placed
-block is ``doc/img/mesite_tlm_placed.png``, made by ``flow/picture.tcl``.
+block is ``doc/img/mesite_tlm_placed.png``, made by ``flow/picture.tcl``
+and scaled down by ``make picture``.
 
 What the reports say (``build/mesite_tlm/reports/4_place.txt``)::
 
