@@ -58,7 +58,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=idle"
+      "+test=idle",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=overflow",
+      "+test=snapshot",
+      "+test=clear",
+      "+test=link_status",
+      "+test=core_reset",
+      "+test=ts_reset",
+      "+test=management"
     ]
   },
   "spec": "doc/spec.rst",
