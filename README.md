@@ -1,0 +1,70 @@
+# Mesite-TLM
+
+Mesite-TLM is the statistics and link-health telemetry engine of one 64-link quadrant of the fabric switch. It counts bytes and packets for every egress link and class in four counter banks, builds log-scale occupancy histograms per link, accumulates six kinds of link-status events per link, and on every epoch tick exports a time-stamped snapshot of all counters on a 128-bit AXI4-Stream egress while counting goes on. Software reaches it with in-band packets on a 64-bit AXI4-Stream ingress. The block is SystemVerilog, about 51,000 cells and 20 SRAM macros, implemented flat in ASAP7 for 1.125 GHz at the slow corner.
+
+![Placed layout](doc/img/mesite_tlm_placed.png)
+
+The picture shows the placed block (commit 96f96ef): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band.
+
+**The design is not signed off.** It has been taken through placement. The clock tree, routing, GDS and the full sign-off run have not been made yet.
+
+## Targets and measured results
+
+| target | specification | measured | run (commit) | state |
+|---|---|---|---|---|
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps | WNS +11.6 ps, TNS 0, ideal clocks | first placement (96f96ef) | met at placement |
+| hold at FF, 8 ps uncertainty | no violation | WNS -13.8 ps before hold repair | first placement (96f96ef) | open |
+| ts_clk, asynchronous | 250 MHz | crossing bounded by set_max_delay; early sign-off passes | early sign-off on the stitched database (96f96ef) | met before routing |
+| port budgets in func and shift | events 355, samples 400, pulses 485, management 445, ts 1600 ps | early sign-off sdc and constrained checks pass | early sign-off (96f96ef) | met before routing |
+| skew within core_clk | 80 ps | not measured | | open, no clock tree yet |
+| idle standard-cell power | at most 15% of full load | not measured | | open |
+| SLVT share | at most 35% of cells | 0% (52,820 LVT, 9 RVT) | first placement (96f96ef) | met at placement |
+| outline and utilization | 2:1, starting at 46% | core 254.88 x 127.44 um, 46.0% at floorplan, 46.9% placed | first placement (96f96ef) | met |
+| pin edges, macro bands, routing layers | as specified | floorplan check passes | first placement (96f96ef) | met at placement |
+| static IR drop | 2% per rail | not measured | | open |
+| size | about 50,000 cells, 20 macros | 51,121 cells synthesized, 52,829 placed | trial synthesis (838921f), first placement (96f96ef) | met |
+| throughput | 2000 events and 2000 samples per 1,000 cycles | 2000 and 2000, nothing lost | bench run workload (signoff --only bench) | met |
+
+Runs are recorded in [runs/runs.rst](runs/runs.rst). Figures of the macros' timing rest on their typical-only model and are estimates.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off: only a `SIGNOFF PASS` from it counts as signed off. Besides it the flow uses Yosys (with its built-in `read_slang`), OpenROAD, Verilator, Icarus Verilog, GNU make, ImageMagick's `convert` for the README picture, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME` (read in place). `make model` needs the Debian package rumur.
+
+## Test command
+
+```
+make ci
+```
+
+This is what CI runs (through `.ci/run`). It runs `signoff run --only lock,design,bench,mutants`, the flow through global placement and scan stitching with the floorplan check and its failing case, and `signoff run --early` on the stitched database, then prints the number of steps passed and failed.
+
+## Building
+
+| command | what it does |
+|---|---|
+| `make synth` | Yosys synthesis to `build/mesite_tlm/1_synth.v` |
+| `make floorplan` | outline, macros, pins, taps, power grid, scan flop swap |
+| `make scan` | global placement and scan stitching |
+| `make place` | timing-driven placement and repair, placed picture, floorplan check |
+| `make model` | Murphi models of the counter bank (about six minutes, outside CI) |
+| `make fourstate` | four-state Icarus run: no control output unknown after reset |
+| `make ci` | the CI steps above |
+
+`THREADS` (default 4) pins the thread count. Each stage reruns only when the content of its inputs changes. `build/` is best made a link to a folder outside the checkout.
+
+## Repository
+
+| folder | content |
+|---|---|
+| rtl/ | the RTL, one module per file |
+| models/ | behavioural models of the kit's SRAM macros |
+| tb/ | reference model and self-checking bench |
+| murphi/ | Murphi models of the counter bank |
+| constraints/ | SDC for the modes func and shift |
+| flow/ | one Tcl script per stage |
+| scripts/ | the project's own checks |
+| signoff/, designs/ | sign-off configuration and design description |
+| doc/ | specification, interface, design review |
+| runs/ | run table and records |
+| tests/cases/ | inputs that the checks are seen to fail on |
