@@ -28,7 +28,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all ci ci_function ci_flow ci_early picture synth floorplan scan place clean check_floorplan test_check_floorplan FORCE
+.PHONY: all ci ci_function ci_fourstate ci_flow ci_early picture synth floorplan scan place clean check_floorplan test_check_floorplan FORCE
 
 all: place
 
@@ -102,12 +102,40 @@ test_check_floorplan: $(BUILD_DIR)/2_floorplan.odb
 	grep -c '^FAIL' $(BUILD_DIR)/cases/pin_on_wrong_edge.txt | grep -qx 1
 	@echo "check_floorplan rejects pin_on_wrong_edge"
 
+# FOUR-STATE RESET CHECK
+# Every flop and macro word starts unknown under Icarus, and no control output may be unknown after reset.
+FOURSTATE_DIR := build/fourstate
+FOURSTATE_BENCH := tests/fourstate_tb.sv tests/icg_model.sv $(sort $(wildcard models/*.sv))
+
+.PHONY: fourstate test_fourstate
+
+fourstate:
+	mkdir -p $(FOURSTATE_DIR)
+	iverilog -g2012 -s mesite_tlm_fourstate_tb -o $(FOURSTATE_DIR)/fourstate.vvp $(RTL_FILES) $(FOURSTATE_BENCH) \
+	  > $(FOURSTATE_DIR)/iverilog.log 2>&1 || (cat $(FOURSTATE_DIR)/iverilog.log; exit 1)
+	timeout 120 vvp -n $(FOURSTATE_DIR)/fourstate.vvp | tee $(FOURSTATE_DIR)/fourstate.log
+	tail -1 $(FOURSTATE_DIR)/fourstate.log | grep -qx 'FOURSTATE PASS'
+
+# The bench must reject a copy of the RTL whose mgmt_in_tready flop has lost its asynchronous clear.
+# Only the bench's own failure counts, with exit status 1, so a crash or a time-out fails this target too.
+test_fourstate:
+	rm -rf $(FOURSTATE_DIR)/bad
+	mkdir -p $(FOURSTATE_DIR)/bad
+	cp -r rtl $(FOURSTATE_DIR)/bad/
+	patch -p1 -s -d $(FOURSTATE_DIR)/bad < tests/cases/fourstate_unreset_tready.patch
+	iverilog -g2012 -s mesite_tlm_fourstate_tb -o $(FOURSTATE_DIR)/bad/fourstate.vvp $(addprefix $(FOURSTATE_DIR)/bad/,$(RTL_FILES)) \
+	  $(FOURSTATE_BENCH) > $(FOURSTATE_DIR)/bad/iverilog.log 2>&1 || (cat $(FOURSTATE_DIR)/bad/iverilog.log; exit 1)
+	timeout 120 vvp -n $(FOURSTATE_DIR)/bad/fourstate.vvp > $(FOURSTATE_DIR)/bad/fourstate.log 2>&1; \
+	  status=$$?; grep '^FOURSTATE' $(FOURSTATE_DIR)/bad/fourstate.log; test $$status -eq 1
+	grep -q '^FOURSTATE FAIL: mgmt_in_tready is x with core_rst_n low' $(FOURSTATE_DIR)/bad/fourstate.log
+	@echo "fourstate rejects fourstate_unreset_tready"
+
 # CONTINUOUS INTEGRATION
 # The flow runs through global placement and scan stitching, which stops on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply. The early sign-off reads that database.
 ci:
 	@passed=0; failed=0; \
-	for step in ci_function ci_flow ci_early; do \
+	for step in ci_function ci_fourstate ci_flow ci_early; do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
@@ -115,6 +143,9 @@ ci:
 
 ci_function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_function
+
+ci_fourstate:
+	$(MAKE) fourstate test_fourstate
 
 ci_flow:
 	$(MAKE) scan check_floorplan test_check_floorplan

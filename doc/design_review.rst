@@ -100,8 +100,9 @@ plusarg. Runs marked "not yet written" do not exist in the repository.
      - Histogram words have valid bits cleared by reset and clear-all. The
        first link-status rotation after reset writes every word from zero.
      - ``core_reset`` (a sample and pulses in the first accepted cycle
-       after each reset, read back), four-state Icarus run with unknown
-       macro contents (not yet written)
+       after each reset, read back), ``make fourstate`` (Icarus, macros
+       full of unknowns). Icarus reads an unknown valid bit as clear, so
+       that run does not show a histogram valid bit left without reset.
    * - DR9
      - The ECO 2 alarm flop placed on management's gated clock misses a
        one-cycle flush while management is idle.
@@ -125,7 +126,8 @@ plusarg. Runs marked "not yet written" do not exist in the repository.
      - medium
      - Only control state is reset. Link-status pre-counters are cleared by
        a zeroing flush, one gate per slot.
-     - runs/trial_synthesis.rst, four-state Icarus run (not yet written)
+     - runs/trial_synthesis.rst, ``make fourstate`` (no control output
+       unknown after reset)
    * - DR12
      - A clear-all invalidates the cache, then the result of an update
        granted one cycle before it enters the cache as valid. The next
