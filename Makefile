@@ -142,7 +142,7 @@ ci:
 	test $$failed -eq 0
 
 ci_function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,goals -j $(THREADS) --out build/signoff/ci_function
 
 ci_fourstate:
 	$(MAKE) fourstate test_fourstate
