@@ -1,0 +1,98 @@
+=============================
+Mesite-TLM integration notes
+=============================
+
+Mesite-TLM is delivered as one flat hard block for each quadrant of the
+switch. These notes list what the quadrant owner must provide around it.
+Port functions, formats and registers are in the interface description,
+cycle behaviour and derivations in the design specification.
+
+Clocks
+======
+
+* ``core_clk`` runs at 1.125 GHz (888.9 ps). Every port except the
+  timestamp interface is timed against it.
+* ``ts_clk`` runs at 250 MHz and is asynchronous to ``core_clk``. Only
+  ``ts_tod`` and ``ts_epoch`` are timed against it.
+* In scan shift both clocks run at 10 ns, with ``scan_en`` and
+  ``test_mode`` high.
+
+Port budgets count from the mean arrival of the clock at the block's
+registers. The block's own tree sits between its clock pin and those
+registers, so the quadrant must balance its launching and capturing flops
+to that mean arrival, not to the clock pin. The figure is reported by the
+block's clock-tree stage once it is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Budget outside the block
+   * - ``ev*`` event lanes
+     - west
+     - input 355 ps
+   * - ``smp*`` sample lanes
+     - west
+     - input 400 ps
+   * - ``ls_pulse`` link-status pulses
+     - north
+     - input 485 ps
+   * - ``mgmt_*`` management streams
+     - east
+     - input 445 ps, output 445 ps
+   * - ``ts_tod``, ``ts_epoch``
+     - south
+     - input 1.6 ns on ``ts_clk``
+
+Every input is driven by the equivalent of ``BUFx4_ASAP7_75t_L`` and every
+output sees 4 fF. Hold at the inputs is checked with zero minimum delay.
+
+Resets and timing rules
+=======================
+
+* ``core_rst_n`` must stay low for at least 24 ``core_clk`` cycles and
+  ``ts_rst_n`` for at least 8 ``ts_clk`` cycles. Either may be asserted
+  alone and at any time.
+* Lane inputs and ``ls_pulse`` are taken from the fourth ``core_clk`` edge
+  after ``core_rst_n`` rises. The first management beat can transfer at the
+  fifth.
+* ``ts_epoch`` pulses must be at least 12 ``ts_clk`` cycles apart. Closer
+  pulses are lost.
+* Each event lane carries at most one event every two cycles. No event is
+  lost and each is counted within 8 cycles while no bank receives more than
+  two events in any four consecutive cycles.
+
+Pins
+====
+
+Pins are placed by ``flow/floorplan.tcl`` on the edges given in the design
+specification, section Pins. ``ls_pulse`` runs in link order along the
+north edge, link 0 at the west end. The exact pin order and coordinates for
+the quadrant owner come from the placed database. A hand-off target that
+writes them with the LEF does not exist yet.
+
+Power
+=====
+
+The power mesh is on M8 and M9. The block must be fed on both rails from
+the quadrant's straps above it. The static IR-drop limit inside the block
+is 2% of the supply on each rail, and the quadrant's own drop adds to it.
+The macro power estimates (3 mW for each 128x64 register file, 2 mW for
+each 64x64 and 4 mW for each 256x64 store) come from the specification's
+targets, not from a characterized model.
+
+Test
+====
+
+Scan chains 0 to 6 are on ``core_clk`` and chain 7 on ``ts_clk``. Every
+scan flop in ASAP7 has only an inverted output, so each chain inverts the
+data once per flop. The scan stage writes the order and the parity of each
+chain to ``build/mesite_tlm/reports/3_scan_chains.txt``. The flops of ``mgmt_in_tready``,
+``mgmt_out_tvalid`` and the reset synchronizers are not in any chain.
+
+Not delivered yet
+=================
+
+Routing, GDS, LEF, Liberty views, SPEF and the measured idle-to-full power
+ratio do not exist yet. The block is not signed off.
