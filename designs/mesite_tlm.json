@@ -67,6 +67,7 @@
       "+test=link_status",
       "+test=core_reset",
       "+test=ts_reset",
+      "+test=test_mode",
       "+test=management"
     ]
   },

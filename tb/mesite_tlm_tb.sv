@@ -1378,7 +1378,37 @@ module mesite_tlm_tb;
     items.push_back(send(OPC_HIST_READ_CLEAR, y_index));
     items.push_back(send(OPC_HIST_READ_CLEAR, y_index + 1));
     mgmt_drain();
+
+    // A read-clear granted in the only free cycle of a busy lane, followed one,
+    // two and three grants later by a sample of the same word
+    for (int lane = 0; lane < 4; lane++)
+      for (int distance = 1; distance <= 3; distance++) read_clear_before_sample(lane, distance);
     final_check();
+  endtask
+
+  // Management waits at the histogram until its lane leaves a free cycle, so the
+  // read-clear takes that grant and the sample of its word comes after it.
+  task automatic read_clear_before_sample(int lane, int distance);
+    int link = 12;
+    int filler_link = 13;
+    int word = lane * 128 + link * 8 + 4;
+    int start = cycle + 10;
+    int gap = start + 40;
+    packet cleared;
+    packet after;
+    for (int k = 0; k < 3; k++) book_sample(start + 2 * k, lane, sample_in_bin(link, 8));
+    for (int at = start + 8; at < gap + 12; at++) begin
+      if (at == gap + distance) book_sample(at, lane, sample_in_bin(link, 8));
+      else if (at != gap) book_sample(at, lane, sample_in_bin(filler_link, 2));
+    end
+    wait_until(start + 12);
+    cleared = send(OPC_HIST_READ_CLEAR, word);
+    wait_until(gap + 20);
+    after = send(OPC_HIST_READ_CLEAR, word);
+    mgmt_drain();
+    if (cleared.response[127:64] != 3 || after.response[127:64] != 1)
+      fail($sformatf("lane %0d read-clear %0d grants ahead of a sample returned %0d, then %0d", lane, distance,
+                     cleared.response[127:64], after.response[127:64]));
   endtask
 
   // LINK STATUS
@@ -1622,6 +1652,86 @@ module mesite_tlm_tb;
     final_check();
   endtask
 
+  // TEST MODE
+  // test_mode hands each reset straight to the logic, so the release edges of the
+  // synchronizers do not apply. The lanes stop while a reset is low and start again
+  // only once the bench takes them as open.
+  task automatic lanes_off_during_reset();
+    wait_cycles(2);
+    mgmt_random_on = 0;
+    send_queue.delete();
+    event_mode = EVENTS_OFF;
+    sample_mode = SAMPLES_OFF;
+    pulse_mode = PULSES_OFF;
+    event_plan.delete();
+    sample_plan.delete();
+    pulse_plan.delete();
+  endtask
+
+  // Registers at their reset values, and every bin, link-status word and counter zero
+  task automatic check_reset_state();
+    longint unsigned bin_total;
+    read_registers();
+    read_all_bins(0, bin_total);
+    if (bin_total != 0) fail($sformatf("histograms hold %0d samples after a core reset", bin_total));
+    read_status_words(0, 63, 0);
+    write_register(REG_CONTROL, 64'h1);
+    tick_and_export(1);
+    foreach (last_packets[i])
+      if (last_packets[i] != 0 || last_bytes[i] != 0) fail($sformatf("export entry %0d is not zero after a core reset", i));
+  endtask
+
+  task automatic test_test_mode();
+    test_mode = 1;
+    bring_up();
+    enable_all();
+    ingress_noise = 1;
+    for (int round = 0; round < 3; round++) begin
+      traffic_on();
+      tick_random_on = 1;
+      wait_cycles($urandom_range(600, 1200));
+      tick_random_on = 0;
+      wait_cycles(120);
+      case (round)
+        0: begin
+          // Core reset alone
+          fork
+            reset_core(CORE_RESET_CYCLES, 1);
+            lanes_off_during_reset();
+          join
+        end
+        1: begin
+          // Timestamp reset alone
+          wait_no_export();
+          reset_ts(TS_RESET_CYCLES, 1);
+          wait_cycles(EPOCH_SPACING * 5);
+          tick_and_export(0);
+        end
+        default: begin
+          // Both together
+          ts_reset_done = 0;
+          fork
+            begin
+              reset_ts(TS_RESET_CYCLES, 0);
+              ts_reset_done = 1;
+            end
+          join_none
+          fork
+            reset_core(CORE_RESET_CYCLES, 0);
+            lanes_off_during_reset();
+          join
+          while (!ts_reset_done) @(posedge core_clk);
+        end
+      endcase
+      if (round != 1) begin
+        wait_lanes_open();
+        check_reset_state();
+        enable_all();
+      end
+    end
+    final_check();
+  endtask
+
   // MANAGEMENT PROTOCOL
   // The response is on the port after the given edge, counting the last beat's edge as 0
   task automatic response_edge(logic [3:0] opcode, logic [15:0] address, int edge_expected);
@@ -1747,6 +1857,7 @@ module mesite_tlm_tb;
       "link_status": test_link_status();
       "core_reset": test_core_reset();
       "ts_reset": test_ts_reset();
+      "test_mode": test_test_mode();
       "management": test_management();
       default: fail({"unknown test ", test_name});
     endcase
