@@ -206,7 +206,7 @@ module mesite_tlm_tb;
   int           pulse_one_in = 16;
   logic [383:0] pulse_mask = 0;
   int           drop_percent = 10;
-  int           bank_recent[4][4];
+  int           bank_recent[4][4] = '{default: '{default: 0}};
   int           lane_last[4] = '{-10, -10, -10, -10};
   int           sample_last[4] = '{-10, -10, -10, -10};
   int           full_phase = 0;
@@ -331,8 +331,11 @@ module mesite_tlm_tb;
     ls_pulse = pulses;
   endfunction
 
+  // In exists(at) ? plan[at] : '0 the simulator reads plan[at] before the test, and that read
+  // adds the key with a default element that --x-initial unique randomises, so test first.
   function automatic void book_event(int at, int lane, logic [47:0] word);
-    event_step_t step = event_plan.exists(at) ? event_plan[at] : '0;
+    event_step_t step = '0;
+    if (event_plan.exists(at)) step = event_plan[at];
     if (at <= cycle) fail($sformatf("testbench booked an event for past cycle %0d", at));
     step.valid[lane] = 1;
     step.data[lane] = word;
@@ -340,14 +343,16 @@ module mesite_tlm_tb;
   endfunction
 
   function automatic void book_sample(int at, int lane, logic [27:0] word);
-    sample_step_t step = sample_plan.exists(at) ? sample_plan[at] : '0;
+    sample_step_t step = '0;
+    if (sample_plan.exists(at)) step = sample_plan[at];
     step.valid[lane] = 1;
     step.data[lane] = word;
     sample_plan[at] = step;
   endfunction
 
   function automatic void book_pulse(int at, int link, int kind);
-    logic [383:0] step = pulse_plan.exists(at) ? pulse_plan[at] : '0;
+    logic [383:0] step = '0;
+    if (pulse_plan.exists(at)) step = pulse_plan[at];
     step[link * 6 + kind] = 1;
     pulse_plan[at] = step;
   endfunction
@@ -360,7 +365,7 @@ module mesite_tlm_tb;
   int window_samples = 0;
   int window_start = -1;
   int window_end = -1;
-  longint unsigned pulses_seen[384];
+  longint unsigned pulses_seen[384] = '{default: 0};
   longint unsigned pulse_total = 0;
 
   always @(posedge core_clk) begin
@@ -574,8 +579,8 @@ module mesite_tlm_tb;
     endcase
   end
 
-  logic [127:0] previous_data;
-  logic         previous_last;
+  logic [127:0] previous_data = 0;
+  logic         previous_last = 0;
   logic         previous_stalled = 0;
   bit           in_export = 0;
   int           export_beats = 0;
@@ -584,11 +589,11 @@ module mesite_tlm_tb;
   int           headers_seen = 0;
   int           responses_seen = 0;
   int           export_end_cycle = 0;
-  logic [127:0] export_header;
-  logic [63:0]  export_bytes[512];
-  logic [47:0]  export_packets[512];
-  logic [63:0]  last_bytes[512];
-  logic [47:0]  last_packets[512];
+  logic [127:0] export_header = 0;
+  logic [63:0]  export_bytes[512] = '{default: 0};
+  logic [47:0]  export_packets[512] = '{default: 0};
+  logic [63:0]  last_bytes[512] = '{default: 0};
+  logic [47:0]  last_packets[512] = '{default: 0};
   int           response_latency_max = 0;
 
   always @(posedge core_clk) begin
@@ -1515,7 +1520,7 @@ module mesite_tlm_tb;
     mgmt_random_on = 1;
   endtask
 
-  bit ts_reset_done;
+  bit ts_reset_done = 0;
 
   task automatic test_core_reset();
     bring_up();
