@@ -77,6 +77,21 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_scan.odb $(BUILD_DIR)/place.sum
 	  openroad -gui -no_splash flow/picture.tcl > $(BUILD_DIR)/logs/4_place_picture.log 2>&1
 	test -s $(BUILD_DIR)/reports/4_place.png
 
+# CLOCK TREE
+.PHONY: cts
+
+cts: $(BUILD_DIR)/5_cts.odb
+	CHECK_DESIGN=$< CHECK_STAGE=placed openroad -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(BUILD_DIR)/logs/5_cts_check.log 2>&1 || (cat $(BUILD_DIR)/logs/5_cts_check.log; exit 1)
+	grep -v '^\[INFO' $(BUILD_DIR)/logs/5_cts_check.log
+
+$(BUILD_DIR)/cts.sum: FORCE
+	$(call stamp,flow/cts.tcl $(OPENROAD_SCRIPTS))
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/cts.sum
+	$(TIMED) openroad -no_splash -exit flow/cts.tcl > $(BUILD_DIR)/logs/5_cts.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/5_cts.log; exit 1)
+	tail -1 $(BUILD_DIR)/logs/5_cts.log
+
 # README PICTURE
 # The committed picture doc/img/mesite_tlm_placed.png is made here from the placed database.
 picture: $(BUILD_DIR)/4_place.odb
@@ -142,7 +157,7 @@ ci:
 	test $$failed -eq 0
 
 ci_function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,goals -j $(THREADS) --out build/signoff/ci_function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants,goals -j $(THREADS) --out build/signoff/ci_function
 
 ci_fourstate:
 	$(MAKE) fourstate test_fourstate

@@ -42,5 +42,8 @@ standard cells and macros in um2. Clocks are ideal before the clock tree.
      - 52,829
      - `first_placement.rst <first_placement.rst>`_
 
+The function checks of the RTL (bench, mutants, coverage, goals) are in
+`function_checks.rst <function_checks.rst>`_.
+
 The picture of each committed layout is made by ``flow/picture.tcl``
 (``make place`` writes it to ``build/mesite_tlm/reports/4_place.png``).
