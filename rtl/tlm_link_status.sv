@@ -45,6 +45,7 @@ module tlm_link_status
   logic [95:0]            pulse_kept;
   logic [SLOTS-1:0]       slot_clear;
   logic [SLOTS-1:0]       slot_enable;
+  logic [SLOTS-1:0]       slot_nonzero;      // either pre-counter of the slot above zero
 
   logic [COUNT_WIDTH-1:0] flush_low;
   logic [COUNT_WIDTH-1:0] flush_high;
@@ -150,6 +151,7 @@ module tlm_link_status
       if (slot_enable[s]) begin
         count[2*s] <= slot_clear[s] ? COUNT_WIDTH'(pulse_kept[2*s]) : count[2*s] + COUNT_WIDTH'(pulse_in[2*s]);
         count[2*s+1] <= slot_clear[s] ? COUNT_WIDTH'(pulse_kept[2*s+1]) : count[2*s+1] + COUNT_WIDTH'(pulse_in[2*s+1]);
+        slot_nonzero[s] <= slot_clear[s] ? pulse_kept[2*s] | pulse_kept[2*s+1] : 1'b1;
       end
     end
   end
@@ -164,7 +166,8 @@ module tlm_link_status
     end
   end
 
-  assign flush_nonzero = |{flush_low, flush_high};
+  // A flag per slot keeps the 576-bit select out of the macro enable and the add-stage valid
+  assign flush_nonzero = |(slot_nonzero & visit);
   assign op_ready = op_valid && op_addr == {slot_link, slot_word};
   assign access = flush_nonzero | op_ready | first_rotation;
 
@@ -182,13 +185,13 @@ module tlm_link_status
     end
   end
 
+  // Loaded in every clocked cycle, since add_valid qualifies them and an enable from access would
+  // reach a clock gate near the root too late
   always_ff @(posedge gated_clk) begin
-    if (access) begin
-      add_first <= first_rotation;
-      add_address <= {slot_link, slot_word};
-      add_low <= flush_low;
-      add_high <= flush_high;
-    end
+    add_first <= first_rotation;
+    add_address <= {slot_link, slot_word};
+    add_low <= flush_low;
+    add_high <= flush_high;
   end
 
   // MACRO

@@ -126,7 +126,7 @@ module tlm_mgmt
 
   tlm_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (!rst_n | in_valid | busy),
+    .enable    (!rst_n | busy),
     .test_mode (test_mode),
     .gclk      (gclk)
   );
@@ -134,16 +134,19 @@ module tlm_mgmt
   // INGRESS BEAT
   // The beat register loads whenever in_ready is high, because it is always
   // empty then. This keeps the late in_valid off the 64 load enables.
+  // The beat register and the ready flop run on the ungated clock, so the
+  // port's in_valid never reaches the unit's clock gate, whose clock
+  // arrives well ahead of the registers' mean.
   assign beat_accept = in_valid & in_ready;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     if (in_ready) begin
       beat_data <= in_data;
       beat_last <= in_last;
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
@@ -156,7 +159,7 @@ module tlm_mgmt
   // while the logic behind the port is held in reset.
   assign ready_next = !(beat_valid & !pop) & !beat_accept & (rsp_count_next < 2'(RESPONSE_ENTRIES));
 
-  always_ff @(posedge gclk or negedge port_arst_n) begin
+  always_ff @(posedge clk or negedge port_arst_n) begin
     if (!port_arst_n) begin
       in_ready <= 1'b0;
     end else if (!rst_n) begin

@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Slack is in ps, setup at SS
 in mode ``func`` with 5% derate and 27 ps uncertainty, hold at FF. Area is
-standard cells and macros in um2. Clocks are ideal before the clock tree.
+standard cells and macros in um2, or the utilization where the record
+gives that. Clocks are ideal before the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +42,28 @@ standard cells and macros in um2. Clocks are ideal before the clock tree.
      - 15,519
      - 52,829
      - `first_placement.rst <first_placement.rst>`_
+   * - clock tree, first runs
+     - 990fcd7
+     - clock tree, repaired
+     - -179.0
+     - -482.2
+     - +9.5
+     - not routed
+     - not routed
+     - 50.4% utilization
+     - 61,690
+     - `clock_tree.rst <clock_tree.rst>`__
+   * - clock tree, gate enables from registers
+     - this commit's RTL
+     - clock tree, repaired
+     - -1.3
+     - -1.3
+     - +9.4
+     - not routed
+     - not routed
+     - 50.5% utilization
+     - 62,248
+     - `clock_tree.rst <clock_tree.rst>`__
 
 The function checks of the RTL (bench, mutants, coverage, goals) are in
 `function_checks.rst <function_checks.rst>`_.
