@@ -54,7 +54,7 @@ gives that. Clocks are ideal before the clock tree.
      - 61,690
      - `clock_tree.rst <clock_tree.rst>`__
    * - clock tree, gate enables from registers
-     - this commit's RTL
+     - 89e8412
      - clock tree, repaired
      - -1.3
      - -1.3
