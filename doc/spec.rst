@@ -788,8 +788,11 @@ Each gate is enabled while its unit is in reset, when work reaches it from
 outside in the current cycle, and while a busy flop of the unit is set. The
 enable is computed in cycle t and gates the edge that ends cycle t. The
 logic that computes enables, the lanes, the crossbar, the link-status
-pulse registers, the reset synchronizers, the timestamp core side and the
-status register stay on the ungated clock. The status register is there so
+pulse registers, management's ingress beat register with the
+``mgmt_in_tready`` flop, the reset synchronizers, the timestamp core side and
+the status register stay on the ungated clock. No port input reaches a gate
+enable directly, because a gate near the root sees its clock well ahead of
+the registers' mean arrival that the port budgets count from. The status register is there so
 that a status event is never missed while management is idle, and the alarm
 bit of ECO 2 will join it. On ``ts_clk`` one gate clocks the ToD hold
 register.

@@ -4,25 +4,25 @@ Mesite-TLM is the statistics and link-health telemetry engine of one 64-link qua
 
 ![Placed layout](doc/img/mesite_tlm_placed.png)
 
-The picture shows the placed block (commit 96f96ef): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band.
+The picture shows the placed block (commit 89e8412): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band.
 
-**The design is not signed off.** It has been taken through placement. The clock tree, routing, GDS and the full sign-off run have not been made yet.
+**The design is not signed off.** It has been taken through the clock tree. Routing, GDS and the full sign-off run have not been made yet.
 
 ## Targets and measured results
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps | WNS +11.6 ps, TNS 0, ideal clocks | first placement (96f96ef) | met at placement |
-| hold at FF, 8 ps uncertainty | no violation | WNS -13.8 ps before hold repair | first placement (96f96ef) | open |
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps | WNS -1.3 ps, TNS -1.3 ps after the clock tree and repair (placement estimates); +12.3 ps at placement with ideal clocks | clock tree (89e8412) | open by 1.3 ps |
+| hold at FF, 8 ps uncertainty | no violation | WNS +9.4 ps after hold repair | clock tree (89e8412) | met before routing |
 | ts_clk, asynchronous | 250 MHz | crossing bounded by set_max_delay; early sign-off passes | early sign-off on the stitched database (96f96ef) | met before routing |
 | port budgets in func and shift | events 355, samples 400, pulses 485, management 445, ts 1600 ps | early sign-off sdc and constrained checks pass | early sign-off (96f96ef) | met before routing |
-| skew within core_clk | 80 ps | not measured | | open, no clock tree yet |
+| skew within core_clk | 80 ps | spread of register arrivals 59.9 ps at SS, 55.0 ps at FF | clock tree (89e8412) | met before routing |
 | idle standard-cell power | at most 15% of full load | not measured | | open |
-| SLVT share | at most 35% of cells | 0% (52,820 LVT, 9 RVT) | first placement (96f96ef) | met at placement |
-| outline and utilization | 2:1, starting at 46% | core 254.88 x 127.44 um, 46.0% at floorplan, 46.9% placed | first placement (96f96ef) | met |
-| pin edges, macro bands, routing layers | as specified | floorplan check passes | first placement (96f96ef) | met at placement |
+| SLVT share | at most 35% of cells | 0.4% (240 of 62,248) | clock tree (89e8412) | met before routing |
+| outline and utilization | 2:1, starting at 46% | core 254.88 x 127.44 um, 46.0% at floorplan, 47.0% placed | placement (89e8412) | met |
+| pin edges, macro bands, routing layers | as specified | floorplan check passes | clock tree (89e8412) | met before routing |
 | static IR drop | 2% per rail | not measured | | open |
-| size | about 50,000 cells, 20 macros | 51,121 cells synthesized, 52,829 placed | trial synthesis (838921f), first placement (96f96ef) | met |
+| size | about 50,000 cells, 20 macros | 51,121 cells at the trial synthesis, 53,425 placed, 62,248 after the tree and hold repair | trial synthesis (838921f), clock tree (89e8412) | met |
 | throughput | 2000 events and 2000 samples per 1,000 cycles | 2000 and 2000, nothing lost | bench run workload (signoff --only bench) | met |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). Figures of the macros' timing rest on their typical-only model and are estimates.
@@ -47,6 +47,7 @@ This is what CI runs (through `.ci/run`). It runs `signoff run --only lock,desig
 | `make floorplan` | outline, macros, pins, taps, power grid, scan flop swap |
 | `make scan` | global placement and scan stitching |
 | `make place` | timing-driven placement and repair, placed picture, floorplan check |
+| `make cts` | clock trees, balancing of gated branches, setup and hold repair |
 | `make model` | Murphi models of the counter bank (about six minutes, outside CI) |
 | `make fourstate` | four-state Icarus run: no control output unknown after reset |
 | `make ci` | the CI steps above |
