@@ -1,6 +1,8 @@
 DESIGN := mesite_tlm
 THREADS ?= 4
 BUILD_DIR ?= build/$(DESIGN)
+# The routed database, its DEF, GDS, netlist and extracted parasitics share this stem.
+FINAL ?= $(BUILD_DIR)/7_final
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -8,7 +10,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-export THREADS BUILD_DIR FLOW_HOME
+export THREADS BUILD_DIR FLOW_HOME FINAL
 export TMPDIR := /tmp
 
 # SOURCES
@@ -92,10 +94,59 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/cts.sum
 	$(TIMED) openroad -no_splash -exit flow/cts.tcl > $(BUILD_DIR)/logs/5_cts.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/5_cts.log; exit 1)
 	tail -1 $(BUILD_DIR)/logs/5_cts.log
 
-# README PICTURE
-# The committed picture doc/img/mesite_tlm_placed.png is made here from the placed database.
-picture: $(BUILD_DIR)/4_place.odb
+# GLOBAL ROUTE, REPAIR AND FILL
+.PHONY: grt
+
+grt: $(BUILD_DIR)/6_grt.odb
+
+$(BUILD_DIR)/grt.sum: FORCE
+	$(call stamp,flow/grt.tcl $(OPENROAD_SCRIPTS))
+
+$(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/grt.sum
+	$(TIMED) openroad -no_splash -exit flow/grt.tcl > $(BUILD_DIR)/logs/6_grt.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/6_grt.log; exit 1)
+	tail -1 $(BUILD_DIR)/logs/6_grt.log
+
+# DETAILED ROUTE AND FINAL VIEWS
+# The route stage writes the database, DEF, netlist and parasitics under the stem $(FINAL).
+.PHONY: route gds
+
+route: $(FINAL).odb
+
+$(BUILD_DIR)/route.sum: FORCE
+	$(call stamp,flow/route.tcl $(OPENROAD_SCRIPTS))
+
+$(FINAL).odb: $(BUILD_DIR)/6_grt.odb $(BUILD_DIR)/route.sum
+	$(TIMED) openroad -no_splash -exit flow/route.tcl > $(BUILD_DIR)/logs/7_route.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/7_route.log; exit 1)
+	tail -1 $(BUILD_DIR)/logs/7_route.log
+	PICTURE_ODB=$@ PICTURE_PNG=$(BUILD_DIR)/reports/7_final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash flow/picture.tcl > $(BUILD_DIR)/logs/7_final_picture.log 2>&1
+	test -s $(BUILD_DIR)/reports/7_final.png
+
+$(FINAL).def $(FINAL).v $(FINAL).spef: $(FINAL).odb
+	test -s $@
+
+# The macros have no layout in the kit, so they stay empty cells in the GDS.
+KIT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+gds: $(FINAL).gds
+
+$(FINAL).gds: $(FINAL).def
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(KIT_LEF) --reference-dir $(dir $(FINAL))
+	GDS_ALLOW_EMPTY='fake.*' $(TIMED) klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL).def -rd in_files="$(KIT_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/7_gds.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/7_gds.log; exit 1)
+	! grep -q '^\[ERROR' $(BUILD_DIR)/logs/7_gds.log
+	tail -1 $(BUILD_DIR)/logs/7_gds.log
+
+# README PICTURES
+# The committed pictures in doc/img are made here from the placed and the routed databases.
+picture: $(BUILD_DIR)/4_place.odb $(FINAL).odb
 	convert $(BUILD_DIR)/reports/4_place.png -resize 800x -colors 64 doc/img/mesite_tlm_placed.png
+	convert $(BUILD_DIR)/reports/7_final.png -resize 800x -colors 64 doc/img/mesite_tlm_routed.png
 
 # FLOORPLAN AND SCAN TARGETS
 # The floorplan is held to the targets as floorplanned and again once globally placed and stitched.
@@ -167,6 +218,11 @@ ci_flow:
 
 ci_early: $(BUILD_DIR)/3_scan.odb
 	signoff run signoff/$(DESIGN).toml --early $< -j $(THREADS) --out build/signoff/ci_early
+
+# SIGN-OFF SCRIPTS
+-include scripts/gatelevel.mk
+-include scripts/power.mk
+-include scripts/final_checks.mk
 
 # PROTOCOL MODELS
 -include murphi/model.mk

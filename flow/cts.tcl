@@ -192,7 +192,7 @@ foreach {term net} $macro_clocks {
   if {![info exists macro_nets($macro)]} {
     set leaf_buffer [[net_driver $best] getInst]
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clock_macro_[[$macro getMaster] getName]_[llength [array names macro_nets]]]
-    set macro_nets($macro) [odb::dbNet_create $block [$buffer getName]]
+    set macro_nets($macro) [odb::dbNet_create $block [$buffer getName]_clock]
     $macro_nets($macro) setSigType CLOCK
     set input [expr {[string match BUF* [[$leaf_buffer getMaster] getName]] ? [[$leaf_buffer findITerm A] getNet] : $best}]
     [$buffer findITerm A] connect $input

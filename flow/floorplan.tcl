@@ -276,7 +276,8 @@ place_pin_row $ingress_pins east [expr {$margin + $core_height - 4.0 - [llength 
 # middle of the free stretch next to the centre, and the scan ports of chains 0 to 6 between the snapshot stores.
 lassign [box_um [[dict get $snapshots 3] getBBox]] - - last_store_x1 -
 set timestamp_pins [list ts_clk ts_rst_n ts_epoch {*}[bus ts_tod 64] {scan_in[7]} {scan_out[7]}]
-place_pin_row $timestamp_pins south [expr {$last_store_x1 + 2.0}] 0.384
+# Six M5 tracks apart, the 69 pins end about 5 um short of the die's corner.
+place_pin_row $timestamp_pins south [expr {$last_store_x1 + 2.0}] 0.288
 
 lassign [box_um [[dict get $snapshots 1] getBBox]] - - store_1_x1 -
 lassign [box_um [[dict get $snapshots 2] getBBox]] store_2_x0 - - -

@@ -181,7 +181,7 @@ foreach inst $macros {
 judge "keep-outs around macros" $faults
 
 # PINS
-# Each port on the edge of the port table, ls_pulse in link order from the west end, each group over its quarter.
+# Each port inside the die and on the edge of the port table, ls_pulse in link order from the west end, each group over its quarter.
 proc expected_edge {name} {
   switch -regexp -- $name {
     {^(ev|smp)\d} { return west }
@@ -210,6 +210,9 @@ foreach port [$block getBTerms] {
   if {abs($px1 - $die_x1) < 0.01} { set actual east }
   if {abs($py1 - $die_y1) < 0.01} { set actual north }
   if {abs($py0 - $die_y0) < 0.01} { set actual south }
+  if {$px0 < $die_x0 - 0.001 || $py0 < $die_y0 - 0.001 || $px1 > $die_x1 + 0.001 || $py1 > $die_y1 + 0.001} {
+    lappend faults [format "%s lies outside the die, at %.3f %.3f" $name $px0 $py0]
+  }
   if {$edge eq "unknown"} {
     lappend faults "$name is not in the port table"
   } elseif {$actual ne $edge} {
