@@ -19,7 +19,7 @@ DESIGN_FILE := designs/$(DESIGN).json
 RTL_FILES ?= $(if $(wildcard $(DESIGN_FILE)),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))'),rtl/tlm_pkg.sv $(filter-out rtl/tlm_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 export RTL_FILES
 
-OPENROAD_SCRIPTS := flow/kit.tcl flow/openroad.tcl constraints/func.sdc
+OPENROAD_SCRIPTS := flow/kit.tcl flow/openroad.tcl constraints/func.sdc constraints/flow.sdc
 TIMED := /usr/bin/time -f "elapsed %e s, peak memory %M kB"
 
 # A stage reruns when the content of its inputs changes, not their dates. Each stamp holds the inputs' checksums
@@ -142,6 +142,18 @@ $(FINAL).gds: $(FINAL).def
 	! grep -q '^\[ERROR' $(BUILD_DIR)/logs/7_gds.log
 	tail -1 $(BUILD_DIR)/logs/7_gds.log
 
+# IR DROP FEED POINTS
+# The sign-off configuration carries the feed points under the bumps. They follow the M9 straps of the floorplan,
+# and this target fails when the committed list differs from the one the floorplan gives.
+.PHONY: power_sources
+
+power_sources: $(BUILD_DIR)/2_floorplan.odb
+	SOURCES_ODB=$< SOURCES_OUT=$(BUILD_DIR)/power_sources.toml openroad -no_splash -exit scripts/power_sources.tcl \
+	  > $(BUILD_DIR)/logs/power_sources.log 2>&1 || (cat $(BUILD_DIR)/logs/power_sources.log; exit 1)
+	sed -n '/^# Feed points under the bumps/,/^# End of generated feed points/p' signoff/$(DESIGN).toml | sed '1d;$$d' \
+	  | diff - $(BUILD_DIR)/power_sources.toml
+	@echo "power_sources: signoff/$(DESIGN).toml holds the floorplan's feed points"
+
 # README PICTURES
 # The committed pictures in doc/img are made here from the placed and the routed databases.
 picture: $(BUILD_DIR)/4_place.odb $(FINAL).odb
@@ -223,6 +235,26 @@ ci_early: $(BUILD_DIR)/3_scan.odb
 -include scripts/gatelevel.mk
 -include scripts/power.mk
 -include scripts/final_checks.mk
+
+# SIGN-OFF
+# The command judges the routed block in both modes at every corner. The project's own scripts then cover what it
+# does not measure. Every step runs, and the target fails if any of them failed. SIGNOFF OPEN (every miss listed in
+# signoff/pending) lets the command's step pass, and the verdict is printed.
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+OWN_CHECKS := power_sources scan_shift fourstate check_skew check_cells power_ratio
+
+.PHONY: signoff
+
+signoff: $(FINAL).gds
+	@mkdir -p build/signoff; passed=0; failed=0; \
+	if signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) > build/signoff/$(DESIGN).log 2>&1; \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff run failed"; fi; \
+	tail -1 build/signoff/$(DESIGN).log; \
+	for step in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # PROTOCOL MODELS
 -include murphi/model.mk

@@ -210,7 +210,7 @@ estimate_parasitics -placement
 # CONSTRAINTS AFTER THE TREE
 # Sourced again once the tree is final, so that the port budgets count from the registers' mean arrival.
 set ::clock_tree_built 1
-read_sdc_checked constraints/func.sdc
+read_flow_constraints
 estimate_parasitics -placement
 
 write_skew $handle "clock arrival at the sinks with the gated branches balanced, ps"

@@ -2,7 +2,7 @@ source [file dirname [info script]]/openroad.tcl
 
 read_verilog $build_dir/1_synth.v
 link_design $design
-read_sdc_checked constraints/func.sdc
+read_flow_constraints
 set_parasitic_layers
 
 set block [ord::get_db_block]

@@ -52,9 +52,15 @@ proc net_driver {net} {
   return ""
 }
 
+# The flow reads the functional constraints with scan_en set free.
+proc read_flow_constraints {} {
+  read_sdc_checked constraints/func.sdc
+  read_sdc_checked constraints/flow.sdc
+}
+
 proc load_stage {odb} {
   read_db $odb
-  read_sdc_checked constraints/func.sdc
+  read_flow_constraints
   set_parasitic_layers
 }
 

@@ -13,11 +13,9 @@ estimate_parasitics -placement
 # REPAIR
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
-# buffer_ports leaves out inputs under case analysis, so the test controls get theirs here.
-foreach port {scan_en test_mode} {
-  set net [[$block findBTerm $port] getNet]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -buffer_name ${port}_input_buffer
-}
+# buffer_ports leaves out inputs under case analysis, so test_mode gets its buffer here.
+set net [[$block findBTerm test_mode] getNet]
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -buffer_name test_mode_input_buffer
 
 repair_design
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
