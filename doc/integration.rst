@@ -75,12 +75,27 @@ writes them with the LEF does not exist yet.
 Power
 =====
 
-The power mesh is on M8 and M9. The block must be fed on both rails from
-the quadrant's straps above it. The static IR-drop limit inside the block
-is 2% of the supply on each rail, and the quadrant's own drop adds to it.
-The macro power estimates (3 mW for each 128x64 register file, 2 mW for
-each 64x64 and 4 mW for each 256x64 store) come from the specification's
-targets, not from a characterized model.
+The power mesh is on M8 and M9. M9 carries vertical straps at a 21.6 um
+pitch, each a VDD and VSS pair 2 um apart, and these are the block's supply
+pins. The static IR-drop limit inside the block is 2% of the supply on each
+rail, and the quadrant's own drop adds to it. The macro power estimates
+(3 mW for each 128x64 register file, 2 mW for each 64x64 and 4 mW for each
+256x64 store) come from the specification's targets, not from a
+characterized model.
+
+We judge the drop with the block fed as a flip-chip bump array would feed
+it, not over every strap:
+
+* Bumps at a 43.2 um pitch both ways (two strap pitches), VDD and VSS in a
+  checkerboard, nine for each rail over the block.
+* Each bump column stands over one strap pair, and a 16 um pad feeds the
+  strap of its own net at three points along the pad.
+* Pads that overhang the die edge are clipped to it.
+
+``scripts/power_sources.tcl`` derives these feed points from the M9 straps
+of the floorplan, and ``make power_sources`` fails when the list in the
+sign-off configuration differs from them. A quadrant that feeds the block
+more sparsely than this must repeat the analysis.
 
 Test
 ====

@@ -9,8 +9,8 @@ set block [ord::get_db_block]
 if {![grt::have_routes]} {
   error "6_grt.odb holds no global routes"
 }
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
-  -output_drc $report_dir/7_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $report_dir/7_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 if {![design_is_routed]} {
   error "some nets are not routed"
