@@ -145,14 +145,28 @@ $(FINAL).gds: $(FINAL).def
 # IR DROP FEED POINTS
 # The sign-off configuration carries the feed points under the bumps. They follow the M9 straps of the floorplan,
 # and this target fails when the committed list differs from the one the floorplan gives.
-.PHONY: power_sources
+.PHONY: power_sources test_power_sources
+
+SOURCES_CONFIG ?= signoff/$(DESIGN).toml
 
 power_sources: $(BUILD_DIR)/2_floorplan.odb
 	SOURCES_ODB=$< SOURCES_OUT=$(BUILD_DIR)/power_sources.toml openroad -no_splash -exit scripts/power_sources.tcl \
 	  > $(BUILD_DIR)/logs/power_sources.log 2>&1 || (cat $(BUILD_DIR)/logs/power_sources.log; exit 1)
-	sed -n '/^# Feed points under the bumps/,/^# End of generated feed points/p' signoff/$(DESIGN).toml | sed '1d;$$d' \
-	  | diff - $(BUILD_DIR)/power_sources.toml
-	@echo "power_sources: signoff/$(DESIGN).toml holds the floorplan's feed points"
+	sed -n '/^# Feed points under the bumps/,/^# End of generated feed points/p' $(SOURCES_CONFIG) | sed '1d;$$d' \
+	  > $(BUILD_DIR)/power_sources_committed.toml
+	test -s $(BUILD_DIR)/power_sources_committed.toml
+	diff $(BUILD_DIR)/power_sources_committed.toml $(BUILD_DIR)/power_sources.toml
+	@echo "power_sources: $(SOURCES_CONFIG) holds the floorplan's feed points"
+
+# The check must reject a configuration with one feed point moved.
+test_power_sources: $(BUILD_DIR)/2_floorplan.odb
+	mkdir -p $(BUILD_DIR)/cases
+	sed -f tests/cases/power_sources_moved_point.sed signoff/$(DESIGN).toml > $(BUILD_DIR)/cases/power_sources_moved_point.toml
+	! cmp -s signoff/$(DESIGN).toml $(BUILD_DIR)/cases/power_sources_moved_point.toml
+	! $(MAKE) --no-print-directory power_sources SOURCES_CONFIG=$(BUILD_DIR)/cases/power_sources_moved_point.toml \
+	  > $(BUILD_DIR)/cases/power_sources_moved_point.txt 2>&1
+	grep -q '^> .*"M9", 28.680, 21.600' $(BUILD_DIR)/cases/power_sources_moved_point.txt
+	@echo "power_sources rejects power_sources_moved_point"
 
 # README PICTURES
 # The committed pictures in doc/img are made here from the placed and the routed databases.
@@ -242,6 +256,8 @@ ci_early: $(BUILD_DIR)/3_scan.odb
 # signoff/pending) lets the command's step pass, and the verdict is printed.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 OWN_CHECKS := power_sources scan_shift fourstate check_skew check_cells power_ratio
+OWN_CHECK_TESTS := test_power_sources test_cell_models test_scan_shift test_fourstate test_check_skew test_check_cells \
+  test_power_ratio
 
 .PHONY: signoff
 
@@ -250,7 +266,7 @@ signoff: $(FINAL).gds
 	if signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) > build/signoff/$(DESIGN).log 2>&1; \
 	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff run failed"; fi; \
 	tail -1 build/signoff/$(DESIGN).log; \
-	for step in $(OWN_CHECKS); do \
+	for step in $(OWN_CHECKS) $(OWN_CHECK_TESTS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$step failed"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \

@@ -29,7 +29,7 @@ Runs are recorded in [runs/runs.rst](runs/runs.rst). Figures of the macros' timi
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is its sign-off: only a `SIGNOFF PASS` from it counts as signed off. Besides it the flow uses Yosys (with its built-in `read_slang`), OpenROAD, Verilator, Icarus Verilog, GNU make, ImageMagick's `convert` for the README picture, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME` (read in place). `make model` needs the Debian package rumur.
+The project needs the machine's `signoff` command, which is its sign-off: only a `SIGNOFF PASS` from it counts as signed off. Besides it the flow uses Yosys (with its built-in `read_slang`), OpenROAD, KLayout for the GDS, Verilator, Icarus Verilog, GNU make, ImageMagick's `convert` for the README pictures, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME` (read in place). `make model` needs the Debian package rumur.
 
 ## Test command
 
@@ -48,9 +48,27 @@ This is what CI runs (through `.ci/run`). It runs `signoff run --only lock,desig
 | `make scan` | global placement and scan stitching |
 | `make place` | timing-driven placement and repair, placed picture, floorplan check |
 | `make cts` | clock trees, balancing of gated branches, setup and hold repair |
+| `make grt` | global route, repair with global-route parasitics, fill |
+| `make route` | detailed route, final database, DEF, netlist and SPEF, routed picture |
+| `make gds` | GDS streamed with KLayout, macros left as empty cells |
+| `make signoff` | everything to GDS, then the `signoff` command and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
 | `make model` | Murphi models of the counter bank (about six minutes, outside CI) |
 | `make fourstate` | four-state Icarus run: no control output unknown after reset |
 | `make ci` | the CI steps above |
+
+The project's own checks, which `make signoff` runs after the command, each with a `test_` target that runs it on a damaged input from `tests/cases/`:
+
+| command | what it checks |
+|---|---|
+| `make scan_shift` | every chain traced in the final netlist and shifted in a zero-delay simulation |
+| `make fourstate` | no control output unknown after reset, macro contents unknown |
+| `make check_skew` | spread of clock arrival within core_clk and ts_clk at both corners, limit 80 ps in core_clk |
+| `make check_cells` | SLVT share (at most 35%), utilization and outline |
+| `make power_ratio` | idle to workload standard-cell power at the typical corner, at most 15% |
+| `make power_sources` | the IR-drop feed points in the sign-off configuration match the floorplan's straps |
+
+The functional SDC sets no slew limit on clock paths, so no clock slew script is needed. The design is flat, so sign-off's timing is the flat timing.
 
 `THREADS` (default 4) pins the thread count. Each stage reruns only when the content of its inputs changes. `build/` is best made a link to a folder outside the checkout.
 
