@@ -2,7 +2,7 @@ DESIGN := mesite_tlm
 THREADS ?= 4
 BUILD_DIR ?= build/$(DESIGN)
 # The routed database, its DEF, GDS, netlist and extracted parasitics share this stem.
-FINAL ?= $(BUILD_DIR)/7_final
+FINAL ?= $(BUILD_DIR)/8_final
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -106,24 +106,56 @@ $(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/grt.sum
 	$(TIMED) openroad -no_splash -exit flow/grt.tcl > $(BUILD_DIR)/logs/6_grt.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/6_grt.log; exit 1)
 	tail -1 $(BUILD_DIR)/logs/6_grt.log
 
-# DETAILED ROUTE AND FINAL VIEWS
-# The route stage writes the database, DEF, netlist and parasitics under the stem $(FINAL).
-.PHONY: route gds
+# DETAILED ROUTE
+.PHONY: route eco gds
 
-route: $(FINAL).odb
+route: $(BUILD_DIR)/7_route.odb
 
 $(BUILD_DIR)/route.sum: FORCE
 	$(call stamp,flow/route.tcl $(OPENROAD_SCRIPTS))
 
-$(FINAL).odb: $(BUILD_DIR)/6_grt.odb $(BUILD_DIR)/route.sum
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_grt.odb $(BUILD_DIR)/route.sum
 	$(TIMED) openroad -no_splash -exit flow/route.tcl > $(BUILD_DIR)/logs/7_route.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/7_route.log; exit 1)
 	tail -1 $(BUILD_DIR)/logs/7_route.log
-	PICTURE_ODB=$@ PICTURE_PNG=$(BUILD_DIR)/reports/7_final.png QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_splash flow/picture.tcl > $(BUILD_DIR)/logs/7_final_picture.log 2>&1
-	test -s $(BUILD_DIR)/reports/7_final.png
 
-$(FINAL).def $(FINAL).v $(FINAL).spef: $(FINAL).odb
+# POST-ROUTE REPAIR
+# Setup and hold are repaired on the routed database with extracted parasitics, and the touched nets routed again.
+# The stage writes the final database, DEF and netlist under the stem $(FINAL), and the routed picture.
+eco: $(FINAL).odb
+
+$(BUILD_DIR)/eco.sum: FORCE
+	$(call stamp,flow/eco.tcl $(OPENROAD_SCRIPTS))
+
+# Sign-off's extraction of the routed database feeds the repair.
+ROUTE_PARASITICS := build/signoff/route_parasitics/parasitics
+
+$(ROUTE_PARASITICS)/SS.spef: $(BUILD_DIR)/7_route.odb
+	signoff run signoff/$(DESIGN).toml --only parasitics -D final=$(BUILD_DIR)/7_route -j $(THREADS) \
+	  --out build/signoff/route_parasitics > build/signoff/route_parasitics.log 2>&1 || (tail -20 build/signoff/route_parasitics.log; exit 1)
+	test -s $(ROUTE_PARASITICS)/SS.spef
+	test -s $(ROUTE_PARASITICS)/FF.spef
+
+$(FINAL).odb: $(BUILD_DIR)/7_route.odb $(ROUTE_PARASITICS)/SS.spef $(BUILD_DIR)/eco.sum
+	ECO_PARASITICS=$(ROUTE_PARASITICS) $(TIMED) openroad -no_splash -exit flow/eco.tcl > $(BUILD_DIR)/logs/8_eco.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/8_eco.log; exit 1)
+	tail -1 $(BUILD_DIR)/logs/8_eco.log
+	PICTURE_ODB=$@ PICTURE_PNG=$(BUILD_DIR)/reports/8_final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash flow/picture.tcl > $(BUILD_DIR)/logs/8_final_picture.log 2>&1
+	test -s $(BUILD_DIR)/reports/8_final.png
+
+$(FINAL).def $(FINAL).v: $(FINAL).odb
 	test -s $@
+
+# EXTRACTION AND FINAL REPORT
+.PHONY: final
+
+final: $(FINAL).spef
+
+$(BUILD_DIR)/final.sum: FORCE
+	$(call stamp,flow/final.tcl $(OPENROAD_SCRIPTS))
+
+$(FINAL).spef: $(FINAL).odb $(BUILD_DIR)/final.sum
+	$(TIMED) openroad -no_splash -exit flow/final.tcl > $(BUILD_DIR)/logs/8_final.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/8_final.log; exit 1)
+	tail -1 $(BUILD_DIR)/logs/8_final.log
 
 # The macros have no layout in the kit, so they stay empty cells in the GDS.
 KIT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -172,7 +204,7 @@ test_power_sources: $(BUILD_DIR)/2_floorplan.odb
 # The committed pictures in doc/img are made here from the placed and the routed databases.
 picture: $(BUILD_DIR)/4_place.odb $(FINAL).odb
 	convert $(BUILD_DIR)/reports/4_place.png -resize 800x -colors 64 doc/img/mesite_tlm_placed.png
-	convert $(BUILD_DIR)/reports/7_final.png -resize 800x -colors 64 doc/img/mesite_tlm_routed.png
+	convert $(BUILD_DIR)/reports/8_final.png -resize 800x -colors 64 doc/img/mesite_tlm_routed.png
 
 # FLOORPLAN AND SCAN TARGETS
 # The floorplan is held to the targets as floorplanned and again once globally placed and stitched.

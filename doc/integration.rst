@@ -105,9 +105,19 @@ scan flop in ASAP7 has only an inverted output, so each chain inverts the
 data once per flop. The scan stage writes the order and the parity of each
 chain to ``build/mesite_tlm/reports/3_scan_chains.txt``. The flops of ``mgmt_in_tready``,
 ``mgmt_out_tvalid`` and the reset synchronizers are not in any chain.
+``make scan_shift`` traces the chains in the final netlist and shifts a
+random sequence through all of them with ``scan_en`` and ``test_mode``
+high.
 
-Not delivered yet
-=================
+Hand-off views
+==============
 
-Routing, GDS, LEF, Liberty views, SPEF and the measured idle-to-full power
-ratio do not exist yet. The block is not signed off.
+``make handoff`` writes the views into ``build/handoff``: the GDS with the
+macros as empty cells, an abstract LEF, a Liberty model for the slow and
+the fast corner (each written with only its corner loaded, and from a copy
+of the functional SDC without its driving cell), the netlist, the SPEF of
+the platform's nominal extraction, and the functional SDC as a session writes it after
+the clock tree. None of them is committed.
+
+The block is not signed off. The static IR drop is far over its limit, and
+the other open items are listed in ``signoff/pending``.
