@@ -64,6 +64,28 @@ gives that. Clocks are ideal before the clock tree.
      - 50.5% utilization
      - 62,248
      - `clock_tree.rst <clock_tree.rst>`__
+   * - first full pass, global route
+     - 8d39838
+     - global route, repaired, filled
+     - +2.7 (func SDC)
+     - 0
+     - +5.1
+     - 0
+     - not routed
+     - 51.0% utilization
+     - 63,027
+     - `first_full_pass.rst <first_full_pass.rst>`__
+   * - first full pass, routed, sign-off
+     - 6154037
+     - detailed route, full sign-off
+     - -20.1
+     - -200.4
+     - -5.9
+     - 0
+     - 0 router markers
+     - 51.0% utilization
+     - 63,027
+     - `first_full_pass.rst <first_full_pass.rst>`__
 
 The function checks of the RTL (bench, mutants, coverage, goals) are in
 `function_checks.rst <function_checks.rst>`_.

@@ -2,30 +2,34 @@
 
 Mesite-TLM is the statistics and link-health telemetry engine of one 64-link quadrant of the fabric switch. It counts bytes and packets for every egress link and class in four counter banks, builds log-scale occupancy histograms per link, accumulates six kinds of link-status events per link, and on every epoch tick exports a time-stamped snapshot of all counters on a 128-bit AXI4-Stream egress while counting goes on. Software reaches it with in-band packets on a 64-bit AXI4-Stream ingress. The block is SystemVerilog, about 51,000 cells and 20 SRAM macros, implemented flat in ASAP7 for 1.125 GHz at the slow corner.
 
-![Placed layout](doc/img/mesite_tlm_placed.png)
+![Routed layout](doc/img/mesite_tlm_routed.png)
 
-The picture shows the placed block (commit 89e8412): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band.
+The picture shows the routed block (first full pass, commit 6154037): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band. The placed block is in [doc/img/mesite_tlm_placed.png](doc/img/mesite_tlm_placed.png).
 
-**The design is not signed off.** It has been taken through the clock tree. Routing, GDS and the full sign-off run have not been made yet.
+**The design is not signed off.** The first full sign-off run of the routed block fails on static IR drop (9.5% on VDD and 14.1% on VSS against 2%), and on timing and slew misses that the post-route repair stage addresses. The open items are listed in [signoff/pending](signoff/pending).
+
+**RTL freeze.** The RTL is frozen at commit 89e8412, the last commit that changed rtl/ or models/. The first full pass called for no RTL change: its misses lie in the power grid and in repair. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message and in runs/.
 
 ## Targets and measured results
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps | WNS -1.3 ps, TNS -1.3 ps after the clock tree and repair (placement estimates); +12.3 ps at placement with ideal clocks | clock tree (89e8412) | open by 1.3 ps |
-| hold at FF, 8 ps uncertainty | no violation | WNS +9.4 ps after hold repair | clock tree (89e8412) | met before routing |
-| ts_clk, asynchronous | 250 MHz | crossing bounded by set_max_delay; early sign-off passes | early sign-off on the stitched database (96f96ef) | met before routing |
-| port budgets in func and shift | events 355, samples 400, pulses 485, management 445, ts 1600 ps | early sign-off sdc and constrained checks pass | early sign-off (96f96ef) | met before routing |
-| skew within core_clk | 80 ps | spread of register arrivals 59.9 ps at SS, 55.0 ps at FF | clock tree (89e8412) | met before routing |
-| idle standard-cell power | at most 15% of full load | not measured | | open |
-| SLVT share | at most 35% of cells | 0.4% (240 of 62,248) | clock tree (89e8412) | met before routing |
-| outline and utilization | 2:1, starting at 46% | core 254.88 x 127.44 um, 46.0% at floorplan, 47.0% placed | placement (89e8412) | met |
-| pin edges, macro bands, routing layers | as specified | floorplan check passes | clock tree (89e8412) | met before routing |
-| static IR drop | 2% per rail | not measured | | open |
-| size | about 50,000 cells, 20 macros | 51,121 cells at the trial synthesis, 53,425 placed, 62,248 after the tree and hold repair | trial synthesis (838921f), clock tree (89e8412) | met |
-| throughput | 2000 events and 2000 samples per 1,000 cycles | 2000 and 2000, nothing lost | bench run workload (signoff --only bench) | met |
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps | WNS -20.1 ps, 17 endpoints, TNS -200.4 ps | sign-off of the routed block (6154037) | open, repaired by the post-route stage |
+| hold at FF and SS, 8 ps uncertainty | no violation | WNS -5.9 ps at FF (4 endpoints), -3.6 ps at SS | sign-off of the routed block (6154037) | open, repaired by the post-route stage |
+| shift mode setup and hold | no violation | hold -5.9 ps at FF on the same scan_in path | sign-off of the routed block (6154037) | open |
+| ts_clk, asynchronous | 250 MHz | met; crossings pass (synchronizers, qualified time of day, resets) | sign-off of the routed block (6154037) | met |
+| port budgets in func and shift | events 355, samples 400, pulses 485, management 445, ts 1600 ps | sdc, constrained and exceptions pass | sign-off of the routed block (6154037) | met |
+| skew within core_clk | 80 ps | spread of all sinks 79.1 ps at SS (registers 65.5, macros 41.1), 47.6 ps at FF | make check_skew on the routed block (6154037) | met, 0.9 ps to spare |
+| idle standard-cell power | at most 15% of full load | 14.42% (4.03 mW idle, 27.96 mW workload, TT, own extraction) | make power_ratio on the routed block (6154037) | met |
+| SLVT share | at most 35% of cells | 0.7% (429 of 63,027) | make check_cells on the routed block (6154037) | met |
+| outline and utilization | 2:1, starting at 46% | core 255.42 x 127.71 um, 46.6% at floorplan, 51.0% routed | make check_cells (6154037) | met |
+| pin edges, macro bands, routing layers | as specified | floorplan check passes; signals on M2 to M7 | placement (8d39838) | met |
+| static IR drop | 2% per rail | 9.49% on VDD, 14.11% on VSS, at 190 mW (estimate: typical-only macro models) | sign-off of the routed block (6154037) | open |
+| DRC, LVS, routing | clean | pass (DRC on 68 of 338 windows) | sign-off of the routed block (6154037) | met |
+| size | about 50,000 cells, 20 macros | 51,652 synthesized, 63,027 routed | sign-off of the routed block (6154037) | met |
+| throughput | 2000 events and 2000 samples per 1,000 cycles | 2000 and 2000, nothing lost | sign-off bench run workload (6154037) | met |
 
-Runs are recorded in [runs/runs.rst](runs/runs.rst). Figures of the macros' timing rest on their typical-only model and are estimates.
+Runs are recorded in [runs/runs.rst](runs/runs.rst). Figures that involve the macros' timing or power rest on their typical-only model and are estimates.
 
 ## Tools
 
