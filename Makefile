@@ -2,7 +2,7 @@ DESIGN := mesite_tlm
 THREADS ?= 4
 BUILD_DIR ?= build/$(DESIGN)
 # The routed database, its DEF, GDS, netlist and extracted parasitics share this stem.
-FINAL ?= $(BUILD_DIR)/8_final
+FINAL ?= $(BUILD_DIR)/7_route
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -107,6 +107,7 @@ $(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/grt.sum
 	tail -1 $(BUILD_DIR)/logs/6_grt.log
 
 # DETAILED ROUTE
+# The route stage writes the database, DEF, netlist and the routed picture.
 .PHONY: route eco gds
 
 route: $(BUILD_DIR)/7_route.odb
@@ -117,16 +118,17 @@ $(BUILD_DIR)/route.sum: FORCE
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_grt.odb $(BUILD_DIR)/route.sum
 	$(TIMED) openroad -no_splash -exit flow/route.tcl > $(BUILD_DIR)/logs/7_route.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/7_route.log; exit 1)
 	tail -1 $(BUILD_DIR)/logs/7_route.log
+	PICTURE_ODB=$@ PICTURE_PNG=$(BUILD_DIR)/reports/7_route.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash flow/picture.tcl > $(BUILD_DIR)/logs/7_route_picture.log 2>&1
+	test -s $(BUILD_DIR)/reports/7_route.png
+
+$(BUILD_DIR)/7_route.def $(BUILD_DIR)/7_route.v: $(BUILD_DIR)/7_route.odb
+	test -s $@
 
 # POST-ROUTE REPAIR
-# Setup and hold are repaired on the routed database with extracted parasitics, and the touched nets routed again.
-# The stage writes the final database, DEF and netlist under the stem $(FINAL), and the routed picture.
-eco: $(FINAL).odb
-
-$(BUILD_DIR)/eco.sum: FORCE
-	$(call stamp,flow/eco.tcl $(OPENROAD_SCRIPTS))
-
-# Sign-off's extraction of the routed database feeds the repair.
+# Setup and hold are repaired on the routed database with sign-off's extraction of it, and the touched nets routed
+# again. The stage is not yet part of the chain to the final views: its detailed route has stopped on a pin without
+# an access point (DRT-1231). make signoff FINAL=$(BUILD_DIR)/8_eco judges its result.
 ROUTE_PARASITICS := build/signoff/route_parasitics/parasitics
 
 $(ROUTE_PARASITICS)/SS.spef: $(BUILD_DIR)/7_route.odb
@@ -135,14 +137,16 @@ $(ROUTE_PARASITICS)/SS.spef: $(BUILD_DIR)/7_route.odb
 	test -s $(ROUTE_PARASITICS)/SS.spef
 	test -s $(ROUTE_PARASITICS)/FF.spef
 
-$(FINAL).odb: $(BUILD_DIR)/7_route.odb $(ROUTE_PARASITICS)/SS.spef $(BUILD_DIR)/eco.sum
+eco: $(BUILD_DIR)/8_eco.odb
+
+$(BUILD_DIR)/eco.sum: FORCE
+	$(call stamp,flow/eco.tcl $(OPENROAD_SCRIPTS))
+
+$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/7_route.odb $(ROUTE_PARASITICS)/SS.spef $(BUILD_DIR)/eco.sum
 	ECO_PARASITICS=$(ROUTE_PARASITICS) $(TIMED) openroad -no_splash -exit flow/eco.tcl > $(BUILD_DIR)/logs/8_eco.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/8_eco.log; exit 1)
 	tail -1 $(BUILD_DIR)/logs/8_eco.log
-	PICTURE_ODB=$@ PICTURE_PNG=$(BUILD_DIR)/reports/8_final.png QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_splash flow/picture.tcl > $(BUILD_DIR)/logs/8_final_picture.log 2>&1
-	test -s $(BUILD_DIR)/reports/8_final.png
 
-$(FINAL).def $(FINAL).v: $(FINAL).odb
+$(BUILD_DIR)/8_eco.def $(BUILD_DIR)/8_eco.v: $(BUILD_DIR)/8_eco.odb
 	test -s $@
 
 # EXTRACTION AND FINAL REPORT
@@ -154,8 +158,8 @@ $(BUILD_DIR)/final.sum: FORCE
 	$(call stamp,flow/final.tcl $(OPENROAD_SCRIPTS))
 
 $(FINAL).spef: $(FINAL).odb $(BUILD_DIR)/final.sum
-	$(TIMED) openroad -no_splash -exit flow/final.tcl > $(BUILD_DIR)/logs/8_final.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/8_final.log; exit 1)
-	tail -1 $(BUILD_DIR)/logs/8_final.log
+	$(TIMED) openroad -no_splash -exit flow/final.tcl > $(BUILD_DIR)/logs/$(notdir $(FINAL))_final.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/$(notdir $(FINAL))_final.log; exit 1)
+	tail -1 $(BUILD_DIR)/logs/$(notdir $(FINAL))_final.log
 
 # The macros have no layout in the kit, so they stay empty cells in the GDS.
 KIT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -202,9 +206,9 @@ test_power_sources: $(BUILD_DIR)/2_floorplan.odb
 
 # README PICTURES
 # The committed pictures in doc/img are made here from the placed and the routed databases.
-picture: $(BUILD_DIR)/4_place.odb $(FINAL).odb
+picture: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/7_route.odb
 	convert $(BUILD_DIR)/reports/4_place.png -resize 800x -colors 64 doc/img/mesite_tlm_placed.png
-	convert $(BUILD_DIR)/reports/8_final.png -resize 800x -colors 64 doc/img/mesite_tlm_routed.png
+	convert $(BUILD_DIR)/reports/7_route.png -resize 800x -colors 64 doc/img/mesite_tlm_routed.png
 
 # FLOORPLAN AND SCAN TARGETS
 # The floorplan is held to the targets as floorplanned and again once globally placed and stitched.
@@ -295,7 +299,7 @@ OWN_CHECK_TESTS := test_power_sources test_cell_models test_scan_shift test_four
 
 signoff: $(FINAL).gds
 	@mkdir -p build/signoff; passed=0; failed=0; \
-	if signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) > build/signoff/$(DESIGN).log 2>&1; \
+	if signoff run signoff/$(DESIGN).toml -D final=$(FINAL) -j $(THREADS) --out $(SIGNOFF_OUT) > build/signoff/$(DESIGN).log 2>&1; \
 	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff run failed"; fi; \
 	tail -1 build/signoff/$(DESIGN).log; \
 	for step in $(OWN_CHECKS) $(OWN_CHECK_TESTS); do \

@@ -108,9 +108,9 @@ check_supplies 1
 
 # VIEWS
 # The database and DEF are written before extraction, which drops the router's patches, in a session of its own.
-write_db $::env(FINAL).odb
-write_def $::env(FINAL).def
-write_verilog $::env(FINAL).v
+write_db $build_dir/8_eco.odb
+write_def $build_dir/8_eco.def
+write_verilog $build_dir/8_eco.v
 
 set handle [open $report_dir/8_eco.txt a]
 puts $handle "nets rerouted after repair [dict size $touched]"

@@ -16,7 +16,7 @@ proc worst_slack {delay corner} {
   set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
   return [format "%.1f" [get_property $path slack]]
 }
-set report $report_dir/8_final.txt
+set report $report_dir/[file tail $::env(FINAL)]_final.txt
 set handle [open $report w]
 puts $handle "mode func, extracted parasitics, one nominal RC corner"
 puts $handle "setup worst slack slow [worst_slack max slow] ps"

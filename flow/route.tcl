@@ -31,3 +31,4 @@ check_supplies 1
 # VIEWS
 write_db $build_dir/7_route.odb
 write_def $build_dir/7_route.def
+write_verilog $build_dir/7_route.v

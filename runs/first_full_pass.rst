@@ -30,7 +30,19 @@ Global route
 ------------
 
 ``make grt`` (commit 8d39838) routed with a 0.25 adjustment on M2 to M7 and
-no overflow after two extra iterations (usage 17.5%, 530,387 um). Setup is
+no overflow after two extra iterations (530,387 um). The final
+congestion report::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              667841        194958           29.19%             0 /  0 /  0
+    M3              900959        256896           28.51%             0 /  0 /  0
+    M4              698531        118334           16.94%             0 /  0 /  0
+    M5              742758         56022            7.54%             0 /  0 /  0
+    M6              542902         94432           17.39%             0 /  0 /  0
+    M7              579406          3202            0.55%             0 /  0 /  0
+    Total          4132397        723844           17.52%             0 /  0 /  0
+
+ Setup is
 judged here with the flow's SDC, in which ``scan_en`` is a data input, so
 its paths into the clock gates' SE pins (up to -45.8 ps) count too. Both
 sign-off modes hold ``scan_en`` constant, and the functional SDC alone gave
@@ -97,5 +109,38 @@ matter of bump spacing:
 
 Scaled to the power without the doubled macro share, the drop would still be about 4% and 6% (an estimate, not a run).
 The grid must carry more cuts per crossing and more metal over the macros.
+Signal routing left most of M5 to M7 free (7.5%, 17.4% and 0.6% used at
+global route), so wider M5 to M7 straps cost little routing room.
 That is a floorplan change and needs a new run from the floorplan, which
 this pass did not make. The check stays open in ``signoff/pending``.
+
+Repair after routing
+--------------------
+
+``make eco`` (``flow/eco.tcl``) reads sign-off's SPEF of the routed
+database for both corners and the flow's constraints, buffers
+``test_mode`` (8 buffers on 5 nets), repairs setup with a 10 ps margin and
+hold with 8 ps, and routes the touched nets again. The repair itself met
+its targets in the flow's view::
+
+    setup  26 endpoints, worst -18.5 ps  ->  +9.8 ps (functional endpoints)
+    hold   95 endpoints, worst -4.5 ps   ->  117 hold buffers
+
+Detailed routing then had to reconnect 835 nets and ran over the whole
+block. It went from 3,604 violations to 2,127 in two passes of about 30
+minutes each, and stopped ten minutes into the third on pins without an
+access point (DRT-1231 on ``u_ls2.slot_nonzero[21]/SE``,
+``u_ls3.pulse_in[5]/SE`` and ``u_bank3.stored_bytes[41]/D``), which the
+repair had not touched. No repaired database exists yet. The next attempt
+will remove the wires of the nets on such pins too, as is usual for this
+router. Until the stage completes it stays out of the chain to the final
+views, and the final views are the routed database's.
+
+What was not run
+----------------
+
+* Sign-off of a repaired database.
+* A second DRC pass with other windows (``--seed``).
+* The project's own checks on a repaired database. On the routed database
+  ``make check_cells``, ``make check_skew``, ``make scan_shift`` and
+  ``make power_ratio`` passed (figures in the README).

@@ -86,6 +86,17 @@ gives that. Clocks are ideal before the clock tree.
      - 51.0% utilization
      - 63,027
      - `first_full_pass.rst <first_full_pass.rst>`__
+   * - first full pass, post-route repair
+     - d5d2020
+     - repair done, detailed route stopped (DRT-1231)
+     - +9.8 (flow's view)
+     - n/a
+     - repaired, 117 buffers
+     - n/a
+     - 2,127 at the stop
+     - n/a
+     - n/a
+     - `first_full_pass.rst <first_full_pass.rst>`__
 
 The function checks of the RTL (bench, mutants, coverage, goals) are in
 `function_checks.rst <function_checks.rst>`_.

@@ -6,7 +6,7 @@ Mesite-TLM is the statistics and link-health telemetry engine of one 64-link qua
 
 The picture shows the routed block (first full pass, commit 6154037): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band. The placed block is in [doc/img/mesite_tlm_placed.png](doc/img/mesite_tlm_placed.png).
 
-**The design is not signed off.** The first full sign-off run of the routed block fails on static IR drop (9.5% on VDD and 14.1% on VSS against 2%), and on timing and slew misses that the post-route repair stage addresses. The open items are listed in [signoff/pending](signoff/pending).
+**The design is not signed off.** The first full sign-off run of the routed block fails on static IR drop (9.5% on VDD and 14.1% on VSS against 2%), on setup (-20 ps) and hold (-6 ps), on the slew of the unbuffered test_mode net, and on one clock leaf's slew. A post-route repair stage (`make eco`) was written for the timing and test_mode misses, but its detailed route stopped on a pin without an access point (DRT-1231), so the final views are still those of the routed database without repair. The open items are listed in [signoff/pending](signoff/pending).
 
 **RTL freeze.** The RTL is frozen at commit 89e8412, the last commit that changed rtl/ or models/. The first full pass called for no RTL change: its misses lie in the power grid and in repair. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message and in runs/.
 
@@ -14,8 +14,8 @@ The picture shows the routed block (first full pass, commit 6154037): link-statu
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps | WNS -20.1 ps, 17 endpoints, TNS -200.4 ps | sign-off of the routed block (6154037) | open, repaired by the post-route stage |
-| hold at FF and SS, 8 ps uncertainty | no violation | WNS -5.9 ps at FF (4 endpoints), -3.6 ps at SS | sign-off of the routed block (6154037) | open, repaired by the post-route stage |
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps | WNS -20.1 ps, 17 endpoints, TNS -200.4 ps | sign-off of the routed block (6154037) | open |
+| hold at FF and SS, 8 ps uncertainty | no violation | WNS -5.9 ps at FF (4 endpoints), -3.6 ps at SS | sign-off of the routed block (6154037) | open |
 | shift mode setup and hold | no violation | hold -5.9 ps at FF on the same scan_in path | sign-off of the routed block (6154037) | open |
 | ts_clk, asynchronous | 250 MHz | met; crossings pass (synchronizers, qualified time of day, resets) | sign-off of the routed block (6154037) | met |
 | port budgets in func and shift | events 355, samples 400, pulses 485, management 445, ts 1600 ps | sdc, constrained and exceptions pass | sign-off of the routed block (6154037) | met |
@@ -53,7 +53,9 @@ This is what CI runs (through `.ci/run`). It runs `signoff run --only lock,desig
 | `make place` | timing-driven placement and repair, placed picture, floorplan check |
 | `make cts` | clock trees, balancing of gated branches, setup and hold repair |
 | `make grt` | global route, repair with global-route parasitics, fill |
-| `make route` | detailed route, final database, DEF, netlist and SPEF, routed picture |
+| `make route` | detailed route, routed database, DEF and netlist, routed picture |
+| `make final` | extraction with the platform's rules and the final timing report |
+| `make eco` | setup, hold and test_mode repair on the routed database from sign-off's extraction, then routing again (stops on DRT-1231 so far) |
 | `make gds` | GDS streamed with KLayout, macros left as empty cells |
 | `make signoff` | everything to GDS, then the `signoff` command and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
