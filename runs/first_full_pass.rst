@@ -136,11 +136,30 @@ will remove the wires of the nets on such pins too, as is usual for this
 router. Until the stage completes it stays out of the chain to the final
 views, and the final views are the routed database's.
 
+make signoff
+------------
+
+``make signoff THREADS=8`` then ran the command and the project's own
+checks on the routed database. With the four failing checks listed in
+``signoff/pending`` the verdict is::
+
+    SIGNOFF OPEN mesite_tlm (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and the record check passed against ``runs/signoff.csv``. The own checks
+that followed all passed, and each failed on its damaged input::
+
+    POWER_RATIO PASS ratio 14.42% (limit 15%)
+    CHECK_SKEW PASS          (core_clk 79.1 ps at SS over all sinks, 47.6 ps at FF)
+    CHECK_CELLS PASS         (SLVT 0.7%, utilization 51.0%)
+    SCAN_SHIFT PASS          (8 chains)
+    FOURSTATE PASS
+    signoff: 14 passed, 0 failed
+
 What was not run
 ----------------
 
 * Sign-off of a repaired database.
 * A second DRC pass with other windows (``--seed``).
-* The project's own checks on a repaired database. On the routed database
-  ``make check_cells``, ``make check_skew``, ``make scan_shift`` and
-  ``make power_ratio`` passed (figures in the README).
+* The project's own checks on a repaired database.
+* ``make signoff`` from a clean checkout. Its stages ran one by one in this
+  pass, with the recovery of the routed database described above.

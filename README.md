@@ -6,7 +6,7 @@ Mesite-TLM is the statistics and link-health telemetry engine of one 64-link qua
 
 The picture shows the routed block (first full pass, commit 6154037): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band. The placed block is in [doc/img/mesite_tlm_placed.png](doc/img/mesite_tlm_placed.png).
 
-**The design is not signed off.** The first full sign-off run of the routed block fails on static IR drop (9.5% on VDD and 14.1% on VSS against 2%), on setup (-20 ps) and hold (-6 ps), on the slew of the unbuffered test_mode net, and on one clock leaf's slew. A post-route repair stage (`make eco`) was written for the timing and test_mode misses, but its detailed route stopped on a pin without an access point (DRT-1231), so the final views are still those of the routed database without repair. The open items are listed in [signoff/pending](signoff/pending).
+**The design is not signed off.** The first full sign-off run of the routed block fails on static IR drop (9.5% on VDD and 14.1% on VSS against 2%), on setup (-20 ps) and hold (-6 ps), on the slew of the unbuffered test_mode net, and on one clock leaf's slew. A post-route repair stage (`make eco`) was written for the timing and test_mode misses, but its detailed route stopped on a pin without an access point (DRT-1231), so the final views are still those of the routed database without repair. The open items are listed in [signoff/pending](signoff/pending), and `make signoff` ends with `SIGNOFF OPEN` (25 checks passed, ir, slack, clocks and electrical open).
 
 **RTL freeze.** The RTL is frozen at commit 89e8412, the last commit that changed rtl/ or models/. The first full pass called for no RTL change: its misses lie in the power grid and in repair. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message and in runs/.
 
