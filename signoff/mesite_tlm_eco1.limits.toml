@@ -88,3 +88,9 @@ min = 2000
 [[goal]]
 figure = "bench_samples_per_kcycle"   # four samples every two cycles
 min = 2000
+
+# OUTLINE, FIXED AT RTL FREEZE
+
+[[goal]]
+figure = "die_area_um2"               # 2:1 outline at 46% starting utilization (257.58 x 129.87 um die)
+max = 33460
