@@ -75,21 +75,24 @@ writes them with the LEF does not exist yet.
 Power
 =====
 
-The power mesh is on M8 and M9. M9 carries vertical straps at a 21.6 um
-pitch, each a VDD and VSS pair 2 um apart, and these are the block's supply
-pins. The static IR-drop limit inside the block is 2% of the supply on each
-rail, and the quadrant's own drop adds to it. The macro power estimates
-(3 mW for each 128x64 register file, 2 mW for each 64x64 and 4 mW for each
-256x64 store) come from the specification's targets, not from a
+The power mesh is on M8 and M9, straps of 2 um at a 4.8 um pitch for each
+VDD and VSS pair, horizontal on M8 and vertical on M9. The M9 straps are the
+block's supply pins. The static IR-drop limit inside the block is 2% of the
+supply on each rail, and the quadrant's own drop adds to it. The macro power
+estimates (3 mW for each 128x64 register file, 2 mW for each 64x64 and 4 mW
+for each 256x64 store) come from the specification's targets, not from a
 characterized model.
 
 We judge the drop with the block fed as a flip-chip bump array would feed
 it, not over every strap:
 
-* Bumps at a 43.2 um pitch both ways (two strap pitches), VDD and VSS in a
-  checkerboard, nine for each rail over the block.
-* Each bump column stands over one strap pair, and a 16 um pad feeds the
-  strap of its own net at three points along the pad.
+* Bumps at a 43.2 um pitch both ways, VDD and VSS in a checkerboard, nine
+  for each rail over the block. Columns stand 28.68 um and rows 21.6 um from
+  the die's lower left corner, plus whole pitches, and the bump at the
+  lower left is a VDD bump.
+* A 16 um pad over each bump lands on every M9 strap of its own net whose
+  centre line lies under the pad, three or four of them, and feeds each at
+  three points along the pad.
 * Pads that overhang the die edge are clipped to it.
 
 ``scripts/power_sources.tcl`` derives these feed points from the M9 straps

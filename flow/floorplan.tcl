@@ -295,33 +295,7 @@ place_pin_row [lrange $scan_pins 8 end] south [expr {$store_2_x0 - 2.0 - 5 * 0.6
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
 # POWER GRID
-# Rails on M1 and M2, M5 straps down to the rails and across the SRAMs' M4 pins, M6 and M7 straps, and the mesh
-# on M8 and M9, which carries the block pins. Signals keep M1 to M7.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-# The default V6 and V8 arrays break the deck's cut spacing, so their pitch is set.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-
-define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid sram -layers {M4 M5}
-
-pdngen
+source [file dirname [info script]]/grid.tcl
 
 # ROUTING LAYERS
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -1,7 +1,7 @@
 # BUMPS
-# The chip feeds the block from a flip-chip bump array, VDD and VSS in a checkerboard, with a 16 um pad over each
-# bump. The bump pitch is two M9 strap pitches (43.2 um) both ways, and each column sits over a VDD and VSS strap
-# pair, so a bump feeds the one strap of its own net under its pad, at three points along it.
+# The chip feeds the block from a flip-chip bump array at 43.2 um both ways, VDD and VSS in a checkerboard, with a
+# 16 um pad over each bump. A pad lands on every M9 strap of its own net whose centre line lies under it, and feeds
+# each at three points along the pad.
 read_db $::env(SOURCES_ODB)
 set block [ord::get_db_block]
 set pad 16.0
@@ -25,40 +25,37 @@ foreach net_name {VDD VSS} {
   }
 }
 
-set strap_x {}
-foreach strap [dict get $straps VDD] {
-  lassign $strap x0 y0 x1 y1
-  lappend strap_x [expr {($x0 + $x1) / 2}]
-}
-set strap_x [lsort -real $strap_x]
-set pitch [expr {2 * ([lindex $strap_x 1] - [lindex $strap_x 0])}]
+# The bump array keeps its place when the grid changes: columns from 28.68 um and rows from 21.6 um off the die's
+# lower left corner, VDD where column and row numbers add up to an even number.
+set bump_pitch 43.2
+set first_column 28.68
+set first_row 21.6
 
 set sources {VDD {} VSS {}}
-set column 0
-foreach x [lrange $strap_x 1 end] {
-  if {[incr column] % 2 == 0} continue
-  for {set row 0} {($row + 0.5) * $pitch < $die_y1} {incr row} {
-    set net_name [expr {($row + $column / 2) % 2 ? "VSS" : "VDD"}]
-    set y [expr {($row + 0.5) * $pitch}]
+for {set column 0} {$first_column + $column * $bump_pitch < $die_x1} {incr column} {
+  for {set row 0} {$first_row + $row * $bump_pitch < $die_y1} {incr row} {
+    set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    set x [expr {$first_column + $column * $bump_pitch}]
+    set y [expr {$first_row + $row * $bump_pitch}]
     set pad_x0 [expr {max(0.0, $x - $pad / 2)}]
     set pad_x1 [expr {min($die_x1, $x + $pad / 2)}]
     set pad_y0 [expr {max(0.0, $y - $pad / 2)}]
     set pad_y1 [expr {min($die_y1, $y + $pad / 2)}]
     set fed 0
-    foreach strap [dict get $straps $net_name] {
+    foreach strap [lsort -real -index 0 [dict get $straps $net_name]] {
       lassign $strap x0 y0 x1 y1
-      if {$x1 < $pad_x0 || $x0 > $pad_x1} continue
+      set center_x [expr {($x0 + $x1) / 2}]
+      if {$center_x < $pad_x0 || $center_x > $pad_x1} continue
       set strap_y0 [expr {max($y0, $pad_y0)}]
       set strap_y1 [expr {min($y1, $pad_y1)}]
       if {$strap_y1 <= $strap_y0} continue
-      set center_x [expr {($x0 + $x1) / 2}]
       foreach fraction {0.1 0.5 0.9} {
         dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $center_x [expr {$strap_y0 + $fraction * ($strap_y1 - $strap_y0)}]]
       }
       incr fed
     }
-    if {$fed != 1} {
-      error [format "the %s bump at %.1f %.1f lies over %d M9 straps of its net" $net_name $x $y $fed]
+    if {!$fed} {
+      error [format "the %s bump at %.1f %.1f lies over no M9 strap of its net" $net_name $x $y]
     }
   }
 }
