@@ -805,7 +805,22 @@ gates' test enable, so every gate passes the clock.
 
 Skew within ``core_clk`` is at most 80 ps, gated branches included. The
 gates add an insertion delay to their branches that the tree must balance
-against the ungated leaves.
+against the ungated leaves. We aim at 70 ps or less at the slow corner, so
+that the flops an ECO adds to existing leaves and the routing changes
+around them keep the limit. The tree is balanced in three steps:
+
+* The tree builder clusters at most 20 sinks within 50 um under each leaf
+  buffer. Clustered by the buffers' load limit alone, gated branches with
+  few, spread registers got leaves up to 100 um across, whose clock pins
+  missed the 60 ps slew limit once routed.
+* Each gate whose own registers arrive early on average gets delay buffers
+  at its output, level by level from the root, until that mean is within
+  half a buffer (10 ps) of the ungated registers' mean. Late branches are
+  left alone, so the insertion delay does not grow.
+* The macros' clock pins are taken off before the tree is built. Each macro
+  then gets a buffer of its own beside a leaf buffer of its gate's register
+  tree, driven from the same net, on the leaf within 30 um whose registers
+  arrive nearest the ungated mean.
 
 Idle power
 ----------
@@ -943,9 +958,66 @@ M4 pins below it.
 Power grid
 ----------
 
-The static IR drop is at most 2% on each rail. The macro estimates give
-12 x 3 + 4 x 2 + 4 x 4 = 60 mW for the macros, which sit in all three bands.
-The standard-cell share comes from the workload run's activity.
+The static IR drop is at most 2% of 0.7 V, 14 mV, on each rail. Sign-off
+counts about 190 mW at the workload: 28 mW of standard cells, 102 mW of the
+macros' own Liberty power and 60 mW of macro estimates on top
+(12 x 3 + 4 x 2 + 4 x 4 mW). The macros therefore draw 85% of the current,
+about 13 mA for each 128x64 register file, 12 mA for each 64x64 file and
+7 mA for each store. The four histogram macros in the south-west corner
+draw 53 mA between them from about 75 by 35 um.
+
+The block is fed from a bump array at 43.2 um, VDD and VSS in a
+checkerboard (see the integration notes), so each bump carries about 30 mA.
+The bump over the histogram macros is a VDD bump, and their VSS current
+comes from the two nearest VSS bumps, 43 um away. That corner sets the
+grid, and it is why VSS drops more than VDD. The strap offsets and via
+rules are the same for both nets.
+
+We split the 14 mV as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Part
+     - Budget
+     - How it is met
+   * - Spreading from the bumps (M6 to M9)
+     - 7 mV
+     - M8 and M9 straps of 2 um at a 4.8 um pitch per pair, 83% of each layer,
+       about 1 ohm a square per net in each direction; M6 and M7 straps of
+       0.608 um at 2.7 and 2.16 um, in parallel with them
+   * - Stack from M9 down to M5
+     - 2 mV
+     - full cut arrays at every crossing (V6 and V7 at a 0.08 um pitch, V8 at
+       0.114 um)
+   * - Macro connection
+     - 3 mV
+     - M5 straps of 0.216 um every 0.648 um over each macro, so each of a
+       register file's 45 M4 pins per net is crossed 10 times, about 450 V4
+       cuts per net
+   * - Rails
+     - 2 mV
+     - M1 and M2 rails with M5 straps every 5.4 um; a row draws under 1 uA
+       per um
+   * - Total
+     - 14 mV
+     -
+
+M6 and M7 straps are the widest that the deck allows, an odd multiple of
+the minimum width under 0.64 um. M8 and M9 straps are at the technology's
+2 um limit, so a bump pad of 16 um lands on three or four straps of its
+net. M5 to M7 carried 7.5%, 17.4% and 0.6% of the signal demand in the first
+full pass, so the straps leave room on them.
+
+The flow's own analysis (OpenROAD's analyze_power_grid with sign-off's
+per-instance powers, layer and via resistances, and the same feed points)
+gave 9.2% on VDD and 13.7% on VSS for the first grid on the placed block,
+against 9.5% and 14.1% in sign-off on the routed block. The same analysis
+of this grid on the placed block gives 0.77% on VDD and 1.44% on VSS, the
+worst point at the south-west histogram macros, as an estimate from
+typical-only macro models. The run record of the grid rebuild lists each
+step.
 
 Timing budget
 =============

@@ -23,8 +23,10 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
+# Clusters are held to 20 sinks within 50 um. Left to the buffers' load limit, a gated branch with few, spread
+# registers got leaves 100 um across, whose clock pins missed the slew limit once routed.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable
+  -sink_clustering_enable -sink_clustering_max_diameter 50 -sink_clustering_size 20
 
 repair_clock_nets
 detailed_placement

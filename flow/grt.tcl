@@ -12,8 +12,8 @@ unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
 # SETTINGS
 # Routing resources kept back on every layer for detailed routing, and the repair margins in ps.
 set layer_adjustment 0.25
-set setup_margin 5
-set hold_margin 5
+set setup_margin 15
+set hold_margin 10
 
 # GLOBAL ROUTE
 # Signals on M2 to M7 (pins on M1 are reached from M2), clocks on M4 to M7. M8 and M9 carry only the grid.
@@ -48,8 +48,9 @@ proc legalize_and_reroute {} {
 
 repair_design
 legalize_and_reroute
-# Setup is repaired with a margin, since the routes' detours are not known yet. Hold is repaired past the SDC's
-# uncertainty by a margin too: extracted wires and the fill's neighbours move it by a few picoseconds.
+# Setup is repaired with a margin, since the routes' detours are not known yet: the first full pass lost about
+# 23 ps between here and sign-off. Hold is repaired past the SDC's uncertainty by a margin too, since extracted
+# wires, the fill's neighbours and the one-corner sessions of sign-off move it by a few picoseconds.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 legalize_and_reroute

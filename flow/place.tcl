@@ -20,6 +20,14 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -buffer_name te
 repair_design
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+
+# test_mode stays low in the flow's timing, since its reset bypass would otherwise put the reset ports in front of
+# every register. Repair passes over a constant net, so test_mode is set free while repair buffers its net to the
+# clock gates and reset bypasses, before the clock tree is built. The tie cells come first: made with test_mode
+# free, the timer lost their constants and left their loads unconstrained.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
