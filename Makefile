@@ -1,8 +1,9 @@
 DESIGN := mesite_tlm
 THREADS ?= 4
 BUILD_DIR ?= build/$(DESIGN)
-# The routed database, its DEF, GDS, netlist and extracted parasitics share this stem.
-FINAL ?= $(BUILD_DIR)/7_route
+# The final database, its DEF, GDS, netlist and extracted parasitics share this stem: the routed database after
+# the post-route repair.
+FINAL ?= $(BUILD_DIR)/8_eco
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -47,7 +48,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.sum
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
 $(BUILD_DIR)/floorplan.sum: FORCE
-	$(call stamp,flow/floorplan.tcl $(OPENROAD_SCRIPTS))
+	$(call stamp,flow/floorplan.tcl flow/grid.tcl $(OPENROAD_SCRIPTS))
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/floorplan.sum
 	$(TIMED) openroad -no_splash -exit flow/floorplan.tcl > $(BUILD_DIR)/logs/2_floorplan.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/2_floorplan.log; exit 1)
@@ -126,28 +127,27 @@ $(BUILD_DIR)/7_route.def $(BUILD_DIR)/7_route.v: $(BUILD_DIR)/7_route.odb
 	test -s $@
 
 # POST-ROUTE REPAIR
-# Setup and hold are repaired on the routed database with sign-off's extraction of it, and the touched nets routed
-# again. The stage is not yet part of the chain to the final views: its detailed route has stopped on a pin without
-# an access point (DRT-1231). make signoff FINAL=$(BUILD_DIR)/8_eco judges its result.
-ROUTE_PARASITICS := build/signoff/route_parasitics/parasitics
-
-$(ROUTE_PARASITICS)/SS.spef: $(BUILD_DIR)/7_route.odb
-	signoff run signoff/$(DESIGN).toml --only parasitics -D final=$(BUILD_DIR)/7_route -j $(THREADS) \
-	  --out build/signoff/route_parasitics > build/signoff/route_parasitics.log 2>&1 || (tail -20 build/signoff/route_parasitics.log; exit 1)
-	test -s $(ROUTE_PARASITICS)/SS.spef
-	test -s $(ROUTE_PARASITICS)/FF.spef
-
+# Setup, hold and slew are repaired on the routed database with the final stage's extraction of it, and the
+# changed nets routed again.
 eco: $(BUILD_DIR)/8_eco.odb
 
 $(BUILD_DIR)/eco.sum: FORCE
-	$(call stamp,flow/eco.tcl $(OPENROAD_SCRIPTS))
+	$(call stamp,flow/eco.tcl flow/eco_edit.tcl $(OPENROAD_SCRIPTS))
 
-$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/7_route.odb $(ROUTE_PARASITICS)/SS.spef $(BUILD_DIR)/eco.sum
-	ECO_PARASITICS=$(ROUTE_PARASITICS) $(TIMED) openroad -no_splash -exit flow/eco.tcl > $(BUILD_DIR)/logs/8_eco.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/8_eco.log; exit 1)
+$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef $(BUILD_DIR)/eco.sum
+	$(TIMED) openroad -no_splash -exit flow/eco.tcl > $(BUILD_DIR)/logs/8_eco.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/8_eco.log; exit 1)
 	tail -1 $(BUILD_DIR)/logs/8_eco.log
 
 $(BUILD_DIR)/8_eco.def $(BUILD_DIR)/8_eco.v: $(BUILD_DIR)/8_eco.odb
 	test -s $@
+
+# The routed database's extraction and timing report, which the repair reads.
+ifneq ($(FINAL),$(BUILD_DIR)/7_route)
+$(BUILD_DIR)/7_route.spef: $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/final.sum
+	FINAL=$(BUILD_DIR)/7_route $(TIMED) openroad -no_splash -exit flow/final.tcl > $(BUILD_DIR)/logs/7_route_final.log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/logs/7_route_final.log; exit 1)
+	tail -1 $(BUILD_DIR)/logs/7_route_final.log
+endif
 
 # EXTRACTION AND FINAL REPORT
 .PHONY: final
@@ -155,7 +155,7 @@ $(BUILD_DIR)/8_eco.def $(BUILD_DIR)/8_eco.v: $(BUILD_DIR)/8_eco.odb
 final: $(FINAL).spef
 
 $(BUILD_DIR)/final.sum: FORCE
-	$(call stamp,flow/final.tcl $(OPENROAD_SCRIPTS))
+	$(call stamp,flow/final.tcl flow/extract.tcl $(OPENROAD_SCRIPTS))
 
 $(FINAL).spef: $(FINAL).odb $(BUILD_DIR)/final.sum
 	$(TIMED) openroad -no_splash -exit flow/final.tcl > $(BUILD_DIR)/logs/$(notdir $(FINAL))_final.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/$(notdir $(FINAL))_final.log; exit 1)
@@ -183,16 +183,19 @@ $(FINAL).gds: $(FINAL).def
 # and this target fails when the committed list differs from the one the floorplan gives.
 .PHONY: power_sources test_power_sources
 
-SOURCES_CONFIG ?= signoff/$(DESIGN).toml
+# The ECO levels keep the base floorplan, so their configurations carry the same feed points.
+SOURCES_CONFIG ?= signoff/$(DESIGN).toml signoff/$(DESIGN)_eco1.toml signoff/$(DESIGN)_eco2.toml
 
 power_sources: $(BUILD_DIR)/2_floorplan.odb
 	SOURCES_ODB=$< SOURCES_OUT=$(BUILD_DIR)/power_sources.toml openroad -no_splash -exit scripts/power_sources.tcl \
 	  > $(BUILD_DIR)/logs/power_sources.log 2>&1 || (cat $(BUILD_DIR)/logs/power_sources.log; exit 1)
-	sed -n '/^# Feed points under the bumps/,/^# End of generated feed points/p' $(SOURCES_CONFIG) | sed '1d;$$d' \
-	  > $(BUILD_DIR)/power_sources_committed.toml
-	test -s $(BUILD_DIR)/power_sources_committed.toml
-	diff $(BUILD_DIR)/power_sources_committed.toml $(BUILD_DIR)/power_sources.toml
-	@echo "power_sources: $(SOURCES_CONFIG) holds the floorplan's feed points"
+	for config in $(SOURCES_CONFIG); do \
+	  sed -n '/^# Feed points under the bumps/,/^# End of generated feed points/p' $$config | sed '1d;$$d' \
+	    > $(BUILD_DIR)/power_sources_committed.toml; \
+	  test -s $(BUILD_DIR)/power_sources_committed.toml || exit 1; \
+	  diff $(BUILD_DIR)/power_sources_committed.toml $(BUILD_DIR)/power_sources.toml || exit 1; \
+	  echo "power_sources: $$config holds the floorplan's feed points"; \
+	done
 
 # The check must reject a configuration with one feed point moved.
 test_power_sources: $(BUILD_DIR)/2_floorplan.odb
@@ -201,7 +204,7 @@ test_power_sources: $(BUILD_DIR)/2_floorplan.odb
 	! cmp -s signoff/$(DESIGN).toml $(BUILD_DIR)/cases/power_sources_moved_point.toml
 	! $(MAKE) --no-print-directory power_sources SOURCES_CONFIG=$(BUILD_DIR)/cases/power_sources_moved_point.toml \
 	  > $(BUILD_DIR)/cases/power_sources_moved_point.txt 2>&1
-	grep -q '^> .*"M9", 28.680, 21.600' $(BUILD_DIR)/cases/power_sources_moved_point.txt
+	grep -q '^> .*"M9", 28.480, 21.600' $(BUILD_DIR)/cases/power_sources_moved_point.txt
 	@echo "power_sources rejects power_sources_moved_point"
 
 # README PICTURES
@@ -273,7 +276,7 @@ ci_function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants,goals -j $(THREADS) --out build/signoff/ci_function
 
 ci_fourstate:
-	$(MAKE) fourstate test_fourstate
+	$(MAKE) fourstate test_fourstate test_fourstate_qualifiers copy_slot_proof test_copy_slot_proof
 
 ci_flow:
 	$(MAKE) scan check_floorplan test_check_floorplan
@@ -285,15 +288,17 @@ ci_early: $(BUILD_DIR)/3_scan.odb
 -include scripts/gatelevel.mk
 -include scripts/power.mk
 -include scripts/final_checks.mk
+-include scripts/bench_checks.mk
+-include scripts/eco.mk
 
 # SIGN-OFF
 # The command judges the routed block in both modes at every corner. The project's own scripts then cover what it
 # does not measure. Every step runs, and the target fails if any of them failed. SIGNOFF OPEN (every miss listed in
 # signoff/pending) lets the command's step pass, and the verdict is printed.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-OWN_CHECKS := power_sources scan_shift fourstate check_skew check_cells power_ratio
-OWN_CHECK_TESTS := test_power_sources test_cell_models test_scan_shift test_fourstate test_check_skew test_check_cells \
-  test_power_ratio
+OWN_CHECKS := power_sources scan_shift fourstate check_skew check_cells power_ratio bench_assertions copy_slot_proof
+OWN_CHECK_TESTS := test_power_sources test_cell_models test_scan_shift test_fourstate test_fourstate_qualifiers \
+  test_check_skew test_check_cells test_power_ratio test_bench_checks test_copy_slot_proof
 
 .PHONY: signoff
 

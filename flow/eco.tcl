@@ -1,7 +1,7 @@
 source [file dirname [info script]]/openroad.tcl
+source [file dirname [info script]]/eco_edit.tcl
 
 read_db $build_dir/7_route.odb
-set_parasitic_layers
 set block [ord::get_db_block]
 
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4_ASAP7_75t_* */SDF* */ICG*}]
@@ -13,10 +13,13 @@ set setup_margin 10
 set hold_margin 8
 
 # PARASITICS
-# Sign-off's own extraction of the routed database, which counts the via resistances, is read for both corners.
-# The constraints come after it, so that the port budgets refer to the register nearest the extracted mean arrival.
-read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
-read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
+# The routed database's extraction comes from the final stage's script, run in a session of its own: extracting in
+# this session left the router over a hundred thousand violations to clear on untouched nets. New nets are
+# estimated from the layer RC. The constraints come after the parasitics, so that the port budgets refer to the
+# register nearest the extracted mean arrival.
+set_parasitic_layers
+read_spef -corner slow $build_dir/7_route.spef
+read_spef -corner fast $build_dir/7_route.spef
 set ::clock_tree_built 1
 read_flow_constraints
 
@@ -38,58 +41,28 @@ file delete $report_dir/8_eco.txt
 report_slack "routed, before repair"
 
 # REPAIR
-# Fill comes out so that the new cells find room, and every instance's place is kept to find what moved.
-set places {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
-}
-remove_fillers
+set snapshot [eco_snapshot]
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
-
-# test_mode is held low in the flow, and repair_design passes over a constant net, so it is set free for this
-# step only. Its net reaches every clock gate's test input.
-unset_case_analysis [get_ports test_mode]
 repair_design
-set_case_analysis 0 [get_ports test_mode]
-
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+set changed [eco_changed $snapshot]
+puts "cells added, resized or moved by repair: [llength $changed]"
 
-# The wires of every net that touches a new or moved cell are removed, so that the router connects them afresh.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "nets rerouted after repair: [dict size $touched]"
+# PLACEMENT OF THE CHANGES
+set fill_removed [eco_clear_fill $changed 3.0]
+eco_legalize $snapshot
+set changed [eco_changed $snapshot]
+set unrouted [eco_unroute $changed 1.0]
+puts "fill cells removed $fill_removed, nets unrouted $unrouted"
 global_route -end_incremental
-
-# FILL
-set fill_cells {}
-foreach flavor {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$flavor
-  }
-}
-filler_placement $fill_cells
+filler_placement [eco_fill_cells]
 check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
-detailed_route -output_drc $report_dir/8_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+eco_route $report_dir/8_eco_drc.rpt
 if {![design_is_routed]} {
   error "some nets are not routed"
 }
@@ -107,11 +80,10 @@ check_macros
 check_supplies 1
 
 # VIEWS
-# The database and DEF are written before extraction, which drops the router's patches, in a session of its own.
 write_db $build_dir/8_eco.odb
 write_def $build_dir/8_eco.def
 write_verilog $build_dir/8_eco.v
 
 set handle [open $report_dir/8_eco.txt a]
-puts $handle "nets rerouted after repair [dict size $touched]"
+puts $handle "cells added, resized or moved [llength $changed], fill cells removed $fill_removed, nets unrouted $unrouted"
 close $handle

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/openroad.tcl
+source [file dirname [info script]]/extract.tcl
 
 read_db $::env(FINAL).odb
 set block [ord::get_db_block]
@@ -6,8 +7,7 @@ set block [ord::get_db_block]
 # EXTRACTION
 # The platform's extraction rules have one RC corner, which both library corners use here. The constraints come
 # after the extraction, so that the port budgets refer to the register nearest the extracted mean arrival.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(FINAL).spef
+extract_final $::env(FINAL)
 set ::clock_tree_built 1
 read_sdc_checked constraints/func.sdc
 
