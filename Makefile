@@ -290,6 +290,7 @@ ci_early: $(BUILD_DIR)/3_scan.odb
 -include scripts/final_checks.mk
 -include scripts/bench_checks.mk
 -include scripts/eco.mk
+-include scripts/eco_layout.mk
 
 # SIGN-OFF
 # The command judges the routed block in both modes at every corner. The project's own scripts then cover what it
@@ -298,7 +299,7 @@ ci_early: $(BUILD_DIR)/3_scan.odb
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 OWN_CHECKS := power_sources scan_shift fourstate check_skew check_cells power_ratio bench_assertions copy_slot_proof
 OWN_CHECK_TESTS := test_power_sources test_cell_models test_scan_shift test_fourstate test_fourstate_qualifiers \
-  test_check_skew test_check_cells test_power_ratio test_bench_checks test_copy_slot_proof
+  test_check_skew test_check_cells test_power_ratio test_bench_checks test_copy_slot_proof test_pin_order
 
 .PHONY: signoff
 

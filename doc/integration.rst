@@ -69,8 +69,8 @@ Pins
 Pins are placed by ``flow/floorplan.tcl`` on the edges given in the design
 specification, section Pins. ``ls_pulse`` runs in link order along the
 north edge, link 0 at the west end. The exact pin order and coordinates for
-the quadrant owner come from the placed database. A hand-off target that
-writes them with the LEF does not exist yet.
+the quadrant owner come from the final database of each revision, in the
+pin order file described under Hand-off views.
 
 Power
 =====
@@ -115,12 +115,75 @@ high.
 Hand-off views
 ==============
 
-``make handoff`` writes the views into ``build/handoff``: the GDS with the
-macros as empty cells, an abstract LEF, a Liberty model for the slow and
-the fast corner (each written with only its corner loaded, and from a copy
-of the functional SDC without its driving cell), the netlist, the SPEF of
-the platform's nominal extraction, and the functional SDC as a session writes it after
-the clock tree. None of them is committed.
+Two revisions are handed off. Rev A is the base level (``mesite_tlm``) and
+rev B the level with both ECOs (``mesite_tlm_eco2``). ``make handoff``
+writes their views into ``build/handoff/rev_a`` and ``build/handoff/rev_b``
+from the final views of each level, given by the stems ``FINAL`` and
+``ECO2_FINAL``. It rebuilds no layout. If either level lacks its database,
+GDS, netlist or SPEF, the target stops before it writes anything. Each
+folder contains the same files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``mesite_tlm.gds``
+     - layout, with the macros as empty cells
+   * - ``mesite_tlm.lef``
+     - abstract
+   * - ``mesite_tlm_slow.lib``, ``mesite_tlm_fast.lib``
+     - timing model at the slow and at the fast corner
+   * - ``mesite_tlm.v``
+     - netlist
+   * - ``mesite_tlm_slow.spef``, ``mesite_tlm_fast.spef``
+     - parasitics for the slow and for the fast corner
+   * - ``mesite_tlm_func.sdc``, ``mesite_tlm_shift.sdc``
+     - constraints of the functional and of the scan shift mode
+   * - ``mesite_tlm_pins.csv``
+     - pin order
+
+Each timing model is written in a session with only its own corner loaded,
+because with both loaded the fast model takes the slow clock-to-output. It
+is timed from a copy of the functional SDC without its driving cell, since
+the model would otherwise add the clock port's driver to every arc. The SDC
+files are written by a session after the clock tree, with the port budgets
+referred to the extracted mean clock arrival. The kit's extraction rules
+have one RC corner, so both SPEF files of a revision carry the same
+extraction. None of the views is committed.
+
+The pin order file is written by ``scripts/pin_order.tcl`` from the
+revision's final database. Its first line is a comment that names the
+script and the database, and the second holds the column names. Then
+follows one row for each signal pin, grouped by edge, and one row for each
+supply strap. All figures are in um from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``edge``
+     - ``north``, ``east``, ``south`` or ``west``, the die side that the
+       pin touches, or ``top`` for a supply strap
+   * - ``order``
+     - position along the edge, from 1, west to east on the north and
+       south edges and south to north on the east and west edges
+       (supply straps west to east)
+   * - ``pin``
+     - port name, a bus bit as ``name[index]``
+   * - ``layer``
+     - metal layer of the pin shape
+   * - ``x_um``, ``y_um``
+     - centre of the pin shape
+   * - ``x_min_um``, ``y_min_um``, ``x_max_um``, ``y_max_um``
+     - pin shape
+
+The supply pins are the M9 straps of ``VDD`` and ``VSS``. The quadrant
+connects them from above, so they are listed under ``top``. The script fails and writes no file when
+a signal pin has no shape, is not placed, lies outside the die, or touches
+no die side or two of them. ``make test_pin_order`` moves one pin 5 um in
+from the east edge in a copy of the database and expects that failure.
 
 The block is not signed off. The static IR drop is far over its limit, and
 the other open items are listed in ``signoff/pending``.

@@ -1,4 +1,4 @@
-set stem $::env(FINAL)
+set stem $::env(HANDOFF_STEM)
 set handoff_dir $::env(HANDOFF_DIR)
 set step $::env(HANDOFF_STEP)
 foreach suffix {odb spef} {
@@ -16,16 +16,18 @@ proc read_clean {command file} {
   }
 }
 
-# ABSTRACT AND CONSTRAINTS
+# CONSTRAINTS OF ONE MODE AND THE ABSTRACT
 # Both corners are loaded, as in the flow, so that the SDC's reference registers are the ones the flow chose.
-if {$step eq "views"} {
+if {$step in {func shift}} {
   source flow/openroad.tcl
   read_db $stem.odb
   read_clean read_spef $stem.spef
   set ::clock_tree_built 1
-  read_sdc_checked constraints/func.sdc
-  write_sdc -no_timestamp $handoff_dir/$design.sdc
-  write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
+  read_sdc_checked constraints/$step.sdc
+  write_sdc -no_timestamp $handoff_dir/${design}_$step.sdc
+  if {$step eq "func"} {
+    write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
+  }
   exit
 }
 
