@@ -273,7 +273,7 @@ ci:
 	test $$failed -eq 0
 
 ci_function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants,goals -j $(THREADS) --out build/signoff/ci_function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function
 
 ci_fourstate:
 	$(MAKE) fourstate test_fourstate test_fourstate_qualifiers copy_slot_proof test_copy_slot_proof

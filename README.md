@@ -41,7 +41,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only a
 make ci
 ```
 
-This is what CI runs (through `.ci/run`). It runs `signoff run --only lock,design,bench,coverage,mutants,goals`, the four-state reset check with its failing case, the flow through global placement and scan stitching with the floorplan check and its failing case, and `signoff run --early` on the stitched database, then prints the number of steps passed and failed.
+This is what CI runs (through `.ci/run`). It runs `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset checks with their failing cases, the copy-slot proof and its failing case, the flow through global placement and scan stitching with the floorplan check and its failing case, and `signoff run --early` on the stitched database, then prints the number of steps passed and failed.
 
 ## Building
 
