@@ -54,11 +54,13 @@ This is what CI runs (through `.ci/run`). It runs `signoff run --only lock,desig
 | `make cts` | clock trees, balancing of gated branches, setup and hold repair |
 | `make grt` | global route, repair with global-route parasitics, fill |
 | `make route` | detailed route, routed database, DEF and netlist, routed picture |
-| `make final` | extraction with the platform's rules and the final timing report |
-| `make eco` | setup, hold and test_mode repair on the routed database from sign-off's extraction, then routing again (stops on DRT-1231 so far) |
+| `make final` | extraction with the platform's rules and via resistances, and the final timing report |
+| `make eco` | setup, hold and slew repair on the routed database from the final stage's extraction of it, then the changed nets routed again; its result is the final database |
 | `make gds` | GDS streamed with KLayout, macros left as empty cells |
 | `make signoff` | everything to GDS, then the `signoff` command and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
+| `make handoff` | for rev A and rev B: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the pin order, in `build/handoff` |
+| `make eco_src`, `make eco_bench`, `make eco_synth` | the ECO levels' patched sources, their bench through sign-off, their synthesis |
+| `make eco1_layout`, `make eco2_layout` | the ECOs transplanted into the routed database of the level before |
 | `make model` | Murphi models of the counter bank (about six minutes, outside CI) |
 | `make fourstate` | four-state Icarus run: no control output unknown after reset |
 | `make ci` | the CI steps above |
@@ -72,7 +74,10 @@ The project's own checks, which `make signoff` runs after the command, each with
 | `make check_skew` | spread of clock arrival within core_clk and ts_clk at both corners, limit 80 ps in core_clk |
 | `make check_cells` | SLVT share (at most 35%), utilization and outline |
 | `make power_ratio` | idle to workload standard-cell power at the typical corner, at most 15% |
-| `make power_sources` | the IR-drop feed points in the sign-off configuration match the floorplan's straps |
+| `make power_sources` | the IR-drop feed points in all three sign-off configurations match the floorplan's straps |
+| `make bench_assertions` | every bench run with the bound assertions on clock-gate enables, macro read enables and the read-clear hold |
+| `make copy_slot_proof` | the copy-slot bound of the counter bank, proved by k-induction (sby) |
+| `make test_pin_order` | the pin-order writer rejects a pin off the die edge |
 
 The functional SDC sets no slew limit on clock paths, so no clock slew script is needed. The design is flat, so sign-off's timing is the flat timing.
 
