@@ -97,6 +97,39 @@ gives that. Clocks are ideal before the clock tree.
      - n/a
      - n/a
      - `first_full_pass.rst <first_full_pass.rst>`__
+   * - closure, grid rebuild (five grids on the placed block)
+     - 82b56ce
+     - placement, own IR analysis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grid only: 0 in 68 windows
+     - 47.4% utilization
+     - 53,898
+     - `closure.rst <closure.rst>`__
+   * - closure, clock tree
+     - 3a3c816
+     - clock tree, repaired
+     - -4.3
+     - n/a
+     - -40.6 (scan_en to SE, flow only)
+     - not routed
+     - not routed
+     - 50.6% utilization
+     - 62,210
+     - `closure.rst <closure.rst>`__
+   * - closure, global route
+     - 3a3c816
+     - global route, repaired, filled
+     - -14.3
+     - -134.0
+     - -16.0
+     - 0
+     - not routed
+     - 51.0% utilization
+     - 63,321
+     - `closure.rst <closure.rst>`__
 
 The function checks of the RTL (bench, mutants, coverage, goals) are in
 `function_checks.rst <function_checks.rst>`_.

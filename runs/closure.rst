@@ -1,0 +1,295 @@
+Closure pass
+============
+
+This pass rebuilt the power grid, the clock tree's leaf clustering, the
+flow's treatment of ``scan_en``, ``test_mode`` and the reset bypass, and
+the flow's extraction, and put the post-route repair into the chain to the
+final views. Stages ran with ``THREADS=8`` unless a section says otherwise.
+
+Power grid
+----------
+
+The first grid dropped 9.49% on VDD and 14.11% on VSS in sign-off. The
+drop was at least 16 mV everywhere, so the stack above the cells was at
+fault and not only the distance to the bumps. Each macro reached the mesh
+through one or two 0.12 um M5 straps per net, M6 and M7 carried narrow
+straps with one or two cuts of 8 to 12 ohm at each crossing, and the M8 and
+M9 straps of 1.6 um at a 21.6 um pitch spread each bump's 30 mA over about
+5 ohm a square.
+
+VSS dropped 50% more than VDD because of where the bumps fall, not because
+of the grid. The four histogram macros in the south-west corner draw
+53 mA, and the bump above them is a VDD bump. Their VSS current comes from
+the two nearest VSS bumps, 43 um away, and the first grid's worst VSS
+points (up to 98.8 mV) were all in that corner, while VDD peaked at
+66.5 mV. The strap offsets, the followpin vias and the feed points were
+checked and are the same for both nets.
+
+Each attempt was judged on the placed database with OpenROAD's
+analyze_power_grid, with the per-instance powers of the last sign-off run
+(plus the specification's macro estimates), sign-off's layer and via
+resistances and the feed points of the bump model. On the first grid this
+analysis gave 9.18% and 13.66% on the placed block and exactly 9.49% on
+VDD on the routed one, the figure sign-off gave, so it stands in for
+sign-off before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - change
+     - VDD
+     - VSS
+     - worst place
+   * - first pass
+     - as routed in the first pass
+     - 9.18%
+     - 13.66%
+     - VSS at the histogram macros (SW corner)
+   * - 1
+     - M5 0.216 um every 5.4 um, M6 0.608 um every 5.4 um, M7 0.608 um
+       every 2.7 um, M8 and M9 2 um every 5.4 um, M5 over the macros every
+       1.08 um
+     - 1.07%
+     - 1.96%
+     - VSS hist0
+   * - 2
+     - grid 1 with M6 every 2.7 um
+     - 0.87%
+     - 1.78%
+     - VSS hist0
+   * - 3
+     - grid 2 with M5 over the macros every 0.648 um
+     - 0.83%
+     - 1.72%
+     - VSS hist0
+   * - 4
+     - grid 3 with M7 every 2.16 um
+     - 0.80%
+     - 1.62%
+     - VSS hist0
+   * - 5
+     - grid 4 with M8 and M9 every 4.8 um
+     - 0.73%
+     - 1.44%
+     - VSS hist0 (10.1 mV), VDD u_ls3 (5.4 mV)
+
+Grid 5 is the one in ``flow/grid.tcl``. On its own floorplan, with the feed
+points that ``scripts/power_sources.tcl`` derives, it reads 0.77% and 1.44%
+on the placed block. The placed block counts 178 mW against the routed
+block's 190 mW, so about 1.55% is expected on VSS after routing. A pad now
+lands on three or four M9 straps of its net, since the straps are narrower
+than the pad; the bumps themselves did not move. Sign-off's DRC deck, run on
+the floorplan's GDS (grid only), found no violation in its 68 windows.
+
+Flow changes before the tree
+----------------------------
+
+Three faults in the flow's view of the scan and test controls came up.
+
+* The first pass timed ``scan_en`` from the registers' mean arrival, so its
+  paths into the clock gates' SE pins, early in the tree, led the global
+  route report at -45.8 ps and drew repair, although both sign-off modes
+  hold ``scan_en`` constant. It now arrives at the clock's source edge for
+  setup, and at the mean arrival for hold.
+* ``test_mode`` was held low, so repair never buffered it and its SE pins
+  read 0.85 ns of slew in sign-off. Setting it free in the SDC, as
+  ``scan_en`` is, put ``core_rst_n`` in front of every register through the
+  reset synchronizers' test bypass: the tree stage opened at -263.5 ps on the
+  gates' ENA pins. It is now set free only while repair buffers its net in
+  placement (four buffers and a resize). Done before the tie cells were
+  split, that left 1,094 endpoints unconstrained, since the timer lost the
+  new tie cells' constants, so it comes after them.
+* A cut from ``scan_en`` and ``test_mode`` left their SE pins unconstrained,
+  which the stage checks reject, so no exception is used.
+
+Clock tree
+----------
+
+Sign-off's only clock-slew miss was a leaf 100 um across: the tree
+builder clustered a gated branch's few, spread registers by the buffers'
+load limit alone. The builder now clusters at most 20 sinks within 50 um.
+On the same placement, with placement parasitics at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clustering
+     - registers, balanced
+     - with macros
+     - after repair
+   * - load limit (first pass settings)
+     - 71.0 ps
+     - 71.0 ps
+     - not run
+   * - 20 sinks within 50 um
+     - 59.2 ps
+     - 63.6 ps
+     - 78.3 ps
+
+Clusters of 12 within 30 um and of 10 within 20 um were worse on the
+first pass's placement (62.5 and 83.9 ps against 57.7). Repair after the
+tree moves registers and resizes them, which spread the arrivals again by
+19 ps; the figure that counts is ``check_skew`` on the final layout.
+
+Parasitics
+----------
+
+The flow's extraction counted each via as a square of the metal below it,
+since the kit's LEF gives no via resistance, and ``flow/final.tcl`` never
+read its SPEF back, so its final report had no wire parasitics at all. With
+the platform's ``set_layer_rc -via`` values in the cut layers before
+OpenRCX runs, the flow's SPEF of the first routed block equals sign-off's
+apart from its date line. The worst ten setup endpoints at SS and hold
+endpoints at FF then agree with sign-off's SPEF read into the flow to
+0.01 ps (``u_mgmt.slot_data[29]`` -20.1 ps in both, against +73.6 ps with
+the old SPEF and +366.1 ps without any). Hold paths from input ports read
+about 1.4 ps better in the flow's two-corner session than in sign-off's
+one-corner sessions.
+
+Extracting inside the post-route repair's own session broke the router:
+an ECO route on the first pass's database found 356,793 and, in another
+run, 732,309 violations a third of the way through its first pass on nets
+that were not touched. The repair now reads the routed database's SPEF,
+which the final stage's script writes in a session of its own; with that
+the same ECO route's first pass ended with 2,229 violations.
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - first pass usage
+     - this pass usage
+     - resource change
+   * - M5
+     - 7.54%
+     - 12.59%
+     - -12%
+   * - M6
+     - 17.39%
+     - 23.36%
+     - -40%
+   * - M7
+     - 0.55%
+     - 3.51%
+     - -56%
+
+No overflow. The grid took 40% of M6 and 56% of M7, and the wire grew by
+9% (576,104 um). Setup before repair read -169.9 ps (TNS -154.5 ns),
+against -145.8 ps in the first pass; after repair with a 15 ps margin it
+read -14.3 ps (TNS -134.0 ps) on four gate enables and two management
+registers, and hold -16.0 ps at FF on macro read pins after the fill's
+legalization. 63,321 cells, 6,586 HB delay cells, 1.5% SLVT, 51.0%
+utilization.
+
+Detailed route
+--------------
+
+``make route THREADS=12`` (commit 3a3c816) ended with no router
+violation and no antenna violation: 458,570 um of wire and 672,025 vias,
+against 417,997 um and 650,599 vias in the first pass. It took 2 h 3 min
+and 38.1 GB, against 77 min and 27.7 GB: the first pass started at 15,052
+violations and needed its first three passes to bring them under 2,200,
+since the grid's M6 and M7 straps leave fewer tracks and the signal vias
+to M6 and M7 must find room between their via arrays. A route of this
+size therefore needs the machine to itself, which sets the pace of any
+ECO that routes again.
+
+Sign-off of the routed block
+----------------------------
+
+``signoff run signoff/mesite_tlm.toml -D final=build/mesite_tlm/7_route -j 8``
+(not recorded) on the routed database, before the post-route repair:
+24 checks passed, and DRC, LVS, routing, macros, power and crossings among
+them. The figures that changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first pass
+     - this pass
+   * - IR drop, VDD
+     - 9.49%
+     - 1.19% (8.3 mV at a macro clock buffer, 126.4, 75.9)
+   * - IR drop, VSS
+     - 14.11%
+     - 1.75% (12.3 mV at a macro clock buffer by the histogram macros)
+   * - setup at SS
+     - -20.1 ps, 17 endpoints
+     - -40.5 ps, 26 endpoints (u_mgmt.slot_data)
+   * - hold at FF
+     - -5.9 ps
+     - -7.2 ps, 7 endpoints (bank 0's macro read enable)
+   * - clock-pin slew at TT
+     - 75.1 ps, 9 pins
+     - 155.96 ps, 30 pins (u_export leaves)
+   * - port register skew at SS
+     - within 44.4 ps
+     - 66.5 ps, 7 of 776 registers
+   * - data slew at SS
+     - 109 to 149 test_mode SE pins
+     - 36 pins, worst 0.374 ns
+   * - wire
+     - 417,997 um
+     - 458,570 um
+   * - power
+     - 190.0 mW
+     - 187.3 mW
+
+The IR drop is closed with margin on both rails. The static analysis on
+the placed block had predicted 0.77% and 1.44%; the routed block draws 9
+mW more and its worst points moved from the macros to the macros' clock
+buffers, whose current enters through the thin M1 and M2 rails.
+
+The clock got worse. ``check_skew`` reads 128.8 ps at SS and 90.0 ps at FF
+against 80 ps (79.1 and 47.6 in the first pass). The slow leaves are in
+the export formatter: ``clknet_3_4__leaf_u_export.gclk_regs`` has one BUFx12
+for 10 sinks over 37 by 35 um, within the 50 um cluster diameter, yet its
+pins read 156 ps at TT. The clock is routed on M4 to M7, and M6 and M7 now
+carry the grid's straps on 45% and 56% of their width, so clock wires and
+their vias detour round the straps' via arrays. The tree was built with an
+M5 wire estimate that has no vias. The next attempt must build the leaves
+to a slew target with the routed wire's resistance (a higher clock wire RC
+for the tree builder, or clock routing that keeps to M4 and M5 at a
+non-default width), and check it at global route.
+
+Setup lost 26 ps between global route (-14.3 ps after repair) and the
+route. With the flow's extraction now equal to sign-off's, the flow's own
+final report read exactly -40.5 ps on the same endpoint.
+
+Post-route repair
+-----------------
+
+``make eco THREADS=8`` on this database read the routed extraction, fixed
+14 slew violations with four buffers, brought setup to +10.0 ps in its own
+view with 34 resized cells (31 Vt swaps) and three pin swaps, and added 41
+hold buffers: 89 cells changed, 9,427 fill cells cleared around them and
+3,688 nets unrouted for the router. Its detailed route was stopped when it
+and the sign-off run together left no free memory; it has not been run to
+the end. Routing this block once took 2 h and 38 GB, so the repair's route
+needs the machine to itself.
+
+DRC windows
+-----------
+
+Sign-off's DRC ran its 68 windows of 338 on this layout with no violation.
+A second draw (``--seed 1``) ran on the same GDS; its result is in the run
+table.
+
+Not done in this pass
+---------------------
+
+* The post-route repair's route, and so a final database with setup, hold
+  and slew met.
+* The clock leaves' slew and the skew (see above).
+* ``make signoff`` from a clean checkout. The stages ran one by one from
+  the committed scripts; the repair stage and its successors did not run.
+* ``power_ratio``, ``fourstate`` and the failing cases of the own checks on
+  this layout. On it ``check_cells`` passed (SLVT 1.5%, 927 cells;
+  utilization 51.0%) and ``scan_shift`` passed on all eight chains
+  (1,562 or 1,563 flops on ``core_clk``, 71 on ``ts_clk``), run with
+  ``FINAL=build/mesite_tlm/7_route``.

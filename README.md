@@ -4,9 +4,9 @@ Mesite-TLM is the statistics and link-health telemetry engine of one 64-link qua
 
 ![Routed layout](doc/img/mesite_tlm_routed.png)
 
-The picture shows the routed block (first full pass, commit 6154037): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band. The placed block is in [doc/img/mesite_tlm_placed.png](doc/img/mesite_tlm_placed.png).
+The picture shows the routed block (closure pass, stages of commit 3a3c816): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band. The placed block is in [doc/img/mesite_tlm_placed.png](doc/img/mesite_tlm_placed.png).
 
-**The design is not signed off.** The first full sign-off run of the routed block fails on static IR drop (9.5% on VDD and 14.1% on VSS against 2%), on setup (-20 ps) and hold (-6 ps), on the slew of the unbuffered test_mode net, and on one clock leaf's slew. A post-route repair stage (`make eco`) was written for the timing and test_mode misses, but its detailed route stopped on a pin without an access point (DRT-1231), so the final views are still those of the routed database without repair. The open items are listed in [signoff/pending](signoff/pending), and `make signoff` ends with `SIGNOFF OPEN` (25 checks passed, ir, slack, clocks and electrical open).
+**The design is not signed off.** The closure pass rebuilt the power grid, and the routed block now meets the static IR-drop limit (1.19% on VDD, 1.75% on VSS against 2%), with DRC, LVS and routing clean. Its sign-off run, made on the routed database before the post-route repair, still misses setup (-40.5 ps) and hold (-7.2 ps), 36 data pins' slew, and the clock: 30 clock pins in the export formatter's leaves read up to 156 ps of slew against 60 ps, and the core_clk skew reads 128.8 ps against 80 ps, because those leaves' routed wires detour round the new grid's M6 and M7 straps. The post-route repair (`make eco`) fixes setup, hold and data slew in the flow's view, but its route has not yet been run to the end. The open items are listed in [signoff/pending](signoff/pending) and recorded in [runs/closure.rst](runs/closure.rst). The two functional ECOs are written as patches and layout scripts and pass their bench and, before routing, sign-off's equivalence check; no ECO database has been routed yet.
 
 **RTL freeze.** The RTL is frozen at commit 89e8412, the last commit that changed rtl/ or models/. The first full pass called for no RTL change: its misses lie in the power grid and in repair. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message and in runs/.
 
@@ -14,19 +14,19 @@ The picture shows the routed block (first full pass, commit 6154037): link-statu
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps | WNS -20.1 ps, 17 endpoints, TNS -200.4 ps | sign-off of the routed block (6154037) | open |
-| hold at FF and SS, 8 ps uncertainty | no violation | WNS -5.9 ps at FF (4 endpoints), -3.6 ps at SS | sign-off of the routed block (6154037) | open |
-| shift mode setup and hold | no violation | hold -5.9 ps at FF on the same scan_in path | sign-off of the routed block (6154037) | open |
-| ts_clk, asynchronous | 250 MHz | met; crossings pass (synchronizers, qualified time of day, resets) | sign-off of the routed block (6154037) | met |
-| port budgets in func and shift | events 355, samples 400, pulses 485, management 445, ts 1600 ps | sdc, constrained and exceptions pass | sign-off of the routed block (6154037) | met |
-| skew within core_clk | 80 ps | spread of all sinks 79.1 ps at SS (registers 65.5, macros 41.1), 47.6 ps at FF | make check_skew on the routed block (6154037) | met, 0.9 ps to spare |
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps | WNS -40.5 ps, 26 endpoints, TNS -344.5 ps | sign-off of the routed block, closure pass (3a3c816) | open |
+| hold at FF and SS, 8 ps uncertainty | no violation | WNS -7.2 ps at FF (7 endpoints), +11.6 ps at SS | sign-off of the routed block, closure pass (3a3c816) | open |
+| shift mode setup and hold | no violation | hold -7.2 ps at FF on the same macro read path | sign-off of the routed block, closure pass (3a3c816) | open |
+| ts_clk, asynchronous | 250 MHz | met; crossings pass (synchronizers, qualified time of day, resets) | sign-off of the routed block, closure pass (3a3c816) | met |
+| port budgets in func and shift | events 355, samples 400, pulses 485, management 445, ts 1600 ps | sdc, constrained and exceptions pass | sign-off of the routed block, closure pass (3a3c816) | met |
+| skew within core_clk | 80 ps | spread of all sinks 128.8 ps at SS, 90.0 ps at FF; port registers 66.5 ps against 44.4 ps | make check_skew and sign-off, closure pass (3a3c816) | open |
 | idle standard-cell power | at most 15% of full load | 14.42% (4.03 mW idle, 27.96 mW workload, TT, own extraction) | make power_ratio on the routed block (6154037) | met |
-| SLVT share | at most 35% of cells | 0.7% (429 of 63,027) | make check_cells on the routed block (6154037) | met |
-| outline and utilization | 2:1, starting at 46% | core 255.42 x 127.71 um, 46.6% at floorplan, 51.0% routed | make check_cells (6154037) | met |
+| SLVT share | at most 35% of cells | 1.5% (927) | make check_cells on the routed block, closure pass (3a3c816) | met |
+| outline and utilization | 2:1, starting at 46%, die at most 33,460 um2 | core 255.42 x 127.71 um, 46.6% at floorplan, 51.0% routed | make check_cells (6154037) | met |
 | pin edges, macro bands, routing layers | as specified | floorplan check passes; signals on M2 to M7 | placement (8d39838) | met |
-| static IR drop | 2% per rail | 9.49% on VDD, 14.11% on VSS, at 190 mW (estimate: typical-only macro models) | sign-off of the routed block (6154037) | open |
-| DRC, LVS, routing | clean | pass (DRC on 68 of 338 windows) | sign-off of the routed block (6154037) | met |
-| size | about 50,000 cells, 20 macros | 51,652 synthesized, 63,027 routed | sign-off of the routed block (6154037) | met |
+| static IR drop | 2% per rail | 1.19% on VDD, 1.75% on VSS, at 187 mW (estimate: typical-only macro models) | sign-off of the routed block, closure pass (3a3c816) | met |
+| DRC, LVS, routing | clean | pass; DRC 0 violations on 68 of 338 windows, a second draw in runs/closure.rst | sign-off of the routed block, closure pass (3a3c816) | met |
+| size | about 50,000 cells, 20 macros | 51,652 synthesized, 63,321 routed | sign-off of the routed block, closure pass (3a3c816) | met |
 | throughput | 2000 events and 2000 samples per 1,000 cycles | 2000 and 2000, nothing lost | sign-off bench run workload (6154037) | met |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). Figures that involve the macros' timing or power rest on their typical-only model and are estimates.
