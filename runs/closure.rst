@@ -277,8 +277,10 @@ DRC windows
 -----------
 
 Sign-off's DRC ran its 68 windows of 338 on this layout with no violation.
-A second draw (``--seed 1``) ran on the same GDS; its result is in the run
-table.
+A second draw, ``signoff run --only drc --seed 1`` on the same GDS, ran 68
+other windows and passed too (0 violations; 394,575 markers in the 19 rule
+classes that stock blocks also break, which sign-off does not judge). So
+136 of the 338 windows have been checked; the rest have not.
 
 Not done in this pass
 ---------------------

@@ -130,6 +130,28 @@ gives that. Clocks are ideal before the clock tree.
      - 51.0% utilization
      - 63,321
      - `closure.rst <closure.rst>`__
+   * - closure, routed, sign-off before repair
+     - 3a3c816
+     - detailed route, full sign-off (not recorded)
+     - -40.5
+     - -344.5
+     - -7.2
+     - 0
+     - 0 router markers, 0 DRC in 136 windows
+     - 51.0% utilization
+     - 63,321
+     - `closure.rst <closure.rst>`__
+   * - closure, post-route repair
+     - 184a177
+     - repair done, detailed route stopped for memory
+     - +10.0 (flow's view)
+     - n/a
+     - repaired, 41 buffers
+     - n/a
+     - not finished
+     - n/a
+     - n/a
+     - `closure.rst <closure.rst>`__
 
 The function checks of the RTL (bench, mutants, coverage, goals) are in
 `function_checks.rst <function_checks.rst>`_.
