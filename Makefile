@@ -132,7 +132,7 @@ $(BUILD_DIR)/7_route.def $(BUILD_DIR)/7_route.v: $(BUILD_DIR)/7_route.odb
 eco: $(BUILD_DIR)/8_eco.odb
 
 $(BUILD_DIR)/eco.sum: FORCE
-	$(call stamp,flow/eco.tcl flow/eco_edit.tcl $(OPENROAD_SCRIPTS))
+	$(call stamp,flow/eco.tcl flow/eco_edit.tcl flow/eco_clock.tcl $(OPENROAD_SCRIPTS))
 
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef $(BUILD_DIR)/eco.sum
 	$(TIMED) openroad -no_splash -exit flow/eco.tcl > $(BUILD_DIR)/logs/8_eco.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/8_eco.log; exit 1)

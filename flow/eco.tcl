@@ -1,5 +1,6 @@
 source [file dirname [info script]]/openroad.tcl
 source [file dirname [info script]]/eco_edit.tcl
+source [file dirname [info script]]/eco_clock.tcl
 
 read_db $build_dir/7_route.odb
 set block [ord::get_db_block]
@@ -14,9 +15,8 @@ set hold_margin 8
 
 # PARASITICS
 # The routed database's extraction comes from the final stage's script, run in a session of its own: extracting in
-# this session left the router over a hundred thousand violations to clear on untouched nets. New nets are
-# estimated from the layer RC. The constraints come after the parasitics, so that the port budgets refer to the
-# register nearest the extracted mean arrival.
+# this session left the router over a hundred thousand violations to clear on untouched nets. The constraints come
+# after the parasitics, so that the port budgets refer to the register nearest the extracted mean arrival.
 set_parasitic_layers
 read_spef -corner slow $build_dir/7_route.spef
 read_spef -corner fast $build_dir/7_route.spef
@@ -40,21 +40,103 @@ proc report_slack {title} {
 file delete $report_dir/8_eco.txt
 report_slack "routed, before repair"
 
-# REPAIR
+# CLOCK TREE
+# Clock pins are held to 50 ps of slew at the slow corner, 10 ps inside the limit at the typical corner, and pins
+# within 15 um of each other share a new leaf buffer. A BUFx4 delay buffer adds about 25 ps.
+proc report_clock_spread {title} {
+  global report_dir
+  set handle [open $report_dir/8_eco.txt a]
+  puts $handle "$title, core_clk arrival at the slow corner in ps: [eco_clock_spread]"
+  close $handle
+}
+report_clock_spread "clock as routed"
 set snapshot [eco_snapshot]
+lassign [eco_split_far_sinks 50.0 15.0] split split_leaves split_nets
+lassign [eco_shorten_late_chains 25.0] removed chain_nets
+lassign [eco_skip_late_delay_buffers] skipped skip_nets
+set chain_nets [concat $chain_nets $skip_nets]
+incr removed $skipped
+
+# The edits so far change the database directly. Every net is then estimated from the placement and the layer RC,
+# and the extraction, less the nets whose pins changed, replaces the estimate. A net that a later edit touches is
+# estimated again while the others keep their extracted values. A parent net keeps its extraction, in which a new
+# leaf buffer's input stands at the driver.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
+eco_mark_changed [concat $split_nets $chain_nets]
+estimate_parasitics -placement
+set kept_spef $build_dir/8_eco_kept.spef
+set dropped [concat $split_leaves $chain_nets]
+if {[eco_spef_without $build_dir/7_route.spef $kept_spef $dropped] != [llength $dropped]} {
+  error "the extraction lacks some of the nets [join $dropped {, }]"
+}
+# Coupling capacitors to the nets left out warn once each.
+suppress_message STA 1650
+read_spef -corner slow $kept_spef
+read_spef -corner fast $kept_spef
+unsuppress_message STA 1650
+file delete $kept_spef
+read_flow_constraints
+report_clock_spread "after $split new leaf buffers and $removed delay buffers removed"
+set inserted [eco_lengthen_early_gates BUFx4_ASAP7_75t_L 25.0]
+report_clock_spread "after $inserted delay buffers inserted"
+
+# The SRAM clock buffers move last, since the inserted delay buffers shift their gates, and the parasitics are
+# estimated and read again around that edit. The nets of the inserted buffers keep their estimate.
+lassign [eco_promote_late_macros 10.0] promoted macro_nets
+eco_mark_changed $macro_nets
+estimate_parasitics -placement
+set inserted_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clock_delay_eco_* [$inst getName]]} continue
+  foreach term [$inst getITerms] {
+    if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
+      lappend inserted_nets [[$term getNet] getName]
+    }
+  }
+}
+eco_spef_without $build_dir/7_route.spef $kept_spef [lsort -unique [concat $split_leaves $chain_nets $inserted_nets]]
+suppress_message STA 1650
+read_spef -corner slow $kept_spef
+read_spef -corner fast $kept_spef
+unsuppress_message STA 1650
+file delete $kept_spef
+read_flow_constraints
+report_clock_spread "after $promoted SRAM clock buffers moved up"
+report_slack "clock mended, before repair"
+
+# REPAIR
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+# Removing a buffer merges two nets' global routes, which this session does not have.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
+# The hold repair can give up on a few endpoints (RSZ-0064). Each left gets a delay cell in front of it.
+foreach corner {fast slow} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 100] {
+    set pin [get_property $path endpoint]
+    if {[get_property $path slack] >= 0 || [get_property $pin direction] ne "input"} continue
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name hold_eco_ -net_name hold_eco_net_
+    puts "hold at [get_full_name $pin] [format %.1f [get_property $path slack]] ps: delay cell inserted"
+  }
+}
 set changed [eco_changed $snapshot]
-puts "cells added, resized or moved by repair: [llength $changed]"
+puts "cells changed by the clock edits and the repair: [eco_change_counts $snapshot $changed]"
+report_slack "after repair, before placement"
+if {[info exists ::env(ECO_PLAN_ONLY)]} {
+  # A trial stops here, before anything is placed or routed, and lists the sinks' arrivals.
+  set handle [open $report_dir/8_eco_arrivals.txt w]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    puts $handle "[get_full_name $pin] [format %.1f [sta::time_sta_ui [dict get $corners slow]]]"
+  }
+  close $handle
+  exit
+}
 
 # PLACEMENT OF THE CHANGES
 set fill_removed [eco_clear_fill $changed 3.0]
 eco_legalize $snapshot
 set changed [eco_changed $snapshot]
-set unrouted [eco_unroute $changed 1.0]
+set unrouted [eco_unroute [concat $changed $::eco_clock_touched] 1.0]
 puts "fill cells removed $fill_removed, nets unrouted $unrouted"
 global_route -end_incremental
 filler_placement [eco_fill_cells]

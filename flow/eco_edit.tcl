@@ -26,6 +26,22 @@ proc eco_changed {snapshot} {
   return $changed
 }
 
+# Changed cells by kind: added, resized and moved.
+proc eco_change_counts {snapshot changed} {
+  set counts {added 0 resized 0 moved 0}
+  foreach inst $changed {
+    set name [$inst getName]
+    if {![dict exists $snapshot $name]} {
+      dict incr counts added
+    } elseif {[lindex [dict get $snapshot $name] 0] ne [[$inst getMaster] getName]} {
+      dict incr counts resized
+    } else {
+      dict incr counts moved
+    }
+  }
+  return $counts
+}
+
 proc grown_box {inst margin} {
   set box [$inst getBBox]
   return [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
