@@ -112,6 +112,87 @@ chain to ``build/mesite_tlm/reports/3_scan_chains.txt``. The flops of ``mgmt_in_
 random sequence through all of them with ``scan_en`` and ``test_mode``
 high.
 
+Revisions
+=========
+
+Rev A is the base revision. Rev B adds two functional changes, made as
+edits of rev A's routed database rather than as a new layout. ECO 1 is
+applied first and gives the intermediate level ``mesite_tlm_eco1``, which is
+not handed off. ECO 2 on top of it gives ``mesite_tlm_eco2``, which is rev B.
+Both changes must keep the ports, the pin shapes and their order, the
+outline and the clock tree, so that the quadrant can take either revision
+without a change on its side. Each ECO level's sign-off configuration holds
+these items frozen against the database it starts from, and allows at most
+200 cells added or moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Rev A
+     - Rev B
+   * - Byte counter, event with the drop flag
+     - adds the event's byte count
+     - adds nothing (ECO 1)
+   * - Packet counter and DROPPED_CELLS, event with the drop flag
+     - count the event
+     - count the event, unchanged
+   * - STATUS bit 3
+     - reserved, reads 0
+     - ``alarm``, sticky, write one to clear (ECO 2)
+   * - STATUS bit 19
+     - reserved, reads 0
+     - ``alarm_enable``, read and write (ECO 2)
+
+The alarm sets when a link-status flush carries a nonzero count of
+uncorrected codewords (type 1) on any link while ``alarm_enable`` is 1. The
+interface description of rev B gives its timing and its interplay with
+STATUS writes and resets.
+
+ECO 1 adds a mask on the 14 bits of each bank's byte increment, ahead of the
+adder and fed from flops, so it sits beside the one-cycle add loop rather
+than in it, and adds no flop. ECO 2 adds two flops (``alarm`` and
+``alarm_enable``) on the status register's ungated clock leaf, each in the
+scan chain of its neighbour in that register and right after it. A chain
+that takes one of them is one flop longer and inverts the shifted data once
+more, so the scan stage's chain report describes rev A only. The path from the link-status add stages in the north band to the
+alarm flop holds only the qualification, the OR of the four groups and the
+enable. Both revisions are timed against the same constraints and port
+budgets.
+
+Each database is rebuilt with make from a clean checkout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Result
+   * - ``make eco``
+     - rev A's routed and repaired database
+       ``build/mesite_tlm/8_eco.odb``, through every stage from synthesis
+   * - ``make final``, ``make gds``
+     - its extraction and GDS
+   * - ``make eco_src``, ``make eco_synth``
+     - each ECO level's sources, a copy of the frozen ones with the patches
+       in ``eco/`` applied, and its netlist
+   * - ``make eco1_layout``
+     - ``build/mesite_tlm_eco1/8_eco.odb`` from rev A's database
+   * - ``make eco2_layout``
+     - ``build/mesite_tlm_eco2/8_eco.odb`` (rev B) from the first level's
+   * - ``make build/mesite_tlm_eco2/8_eco.spef``
+     - rev B's extraction
+   * - ``make gds FINAL=build/mesite_tlm_eco2/8_eco``
+     - rev B's GDS
+   * - ``make eco1_plan``, ``make eco2_plan``
+     - the same edits stopped before the detailed route, with the list of
+       cells added, removed, moved and resized
+
+The ECO synthesis gives the flops of a register array the base netlist's
+names where Yosys numbers them otherwise, so every flop that both revisions
+share keeps its name in rev B's database and netlist.
+
 Hand-off views
 ==============
 

@@ -22,14 +22,16 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 # PARASITICS
 # The base's extraction comes from the final stage's script, run in a session of its own, because extracting here
 # leaves the router violations to clear on untouched nets. Nets that the edit adds carry no extracted parasitics.
+# ECO_SPEF names another extraction, for a base that is an unrouted plan.
 set_parasitic_layers
-read_spef -corner slow [file rootname $::env(ECO_BASE)].spef
-read_spef -corner fast [file rootname $::env(ECO_BASE)].spef
+set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "[file rootname $::env(ECO_BASE)].spef"}]
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 set ::clock_tree_built 1
 read_flow_constraints
 
 # TRANSPLANT
-set renamed [eco_match_register_names $netlist $report_dir/8_eco_register_names.txt]
+eco_check_register_names $netlist $report_dir/8_eco_register_names.txt
 set snapshot [eco_snapshot]
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
@@ -42,6 +44,7 @@ if {[llength $mismatches]} {
 
 # TIMING OF THE NEW LOGIC
 set repaired [eco_repair_new_logic $setup_margin $hold_margin]
+eco_name_repair_cells $snapshot eco1
 
 # PLACEMENT OF THE CHANGES
 set changed [eco_changed $snapshot]
@@ -56,6 +59,23 @@ global_route -end_incremental
 filler_placement [eco_fill_cells]
 check_placement -verbose
 global_connect
+set cells [eco_cell_changes $snapshot $report_dir/8_eco_cells.txt]
+puts "cells $cells"
+
+# PLAN ONLY
+# With ECO_PLAN_ONLY set the edit stops before the detailed route. The placed but unrouted database is written
+# under a name of its own, so that it is never taken for the level's final database.
+if {[info exists ::env(ECO_PLAN_ONLY)]} {
+  write_db $build_dir/8_eco_plan.odb
+  set handle [open $report_dir/8_eco_plan.txt w]
+  puts $handle "base [file normalize $::env(ECO_BASE)], extraction [file normalize $spef], netlist [file normalize $netlist]"
+  puts $handle "transplant $summary"
+  puts $handle "repair $repaired"
+  puts $handle "cells $cells, fill cells removed $fill_removed, nets unrouted $unrouted"
+  puts $handle "script time [expr {[clock seconds] - $start}] s"
+  close $handle
+  exit
+}
 
 # DETAILED ROUTE
 eco_route $report_dir/8_eco_drc.rpt
@@ -82,9 +102,8 @@ write_verilog $build_dir/8_eco.v
 
 set handle [open $report_dir/8_eco.txt w]
 puts $handle "base [file normalize $::env(ECO_BASE)], netlist [file normalize $netlist]"
-puts $handle "registers renamed $renamed"
 puts $handle "transplant $summary"
 puts $handle "repair $repaired"
-puts $handle "cells added or moved [llength $changed], removed [dict get $summary removed_cells], fill cells removed $fill_removed, nets unrouted $unrouted"
+puts $handle "cells $cells, fill cells removed $fill_removed, nets unrouted $unrouted"
 puts $handle "script time [expr {[clock seconds] - $start}] s"
 close $handle

@@ -1264,10 +1264,9 @@ proc eco_repair_new_logic {setup_margin hold_margin} {
 
 # REGISTER NAMES
 # Synthesis can number the flops of an array of vectors by element and bit or by flat position, and a change
-# elsewhere in the module can switch between the two. Where an array's flops in the database match the new
-# netlist's only by flat position or with two indices swapped, cell suffixes included, the database's flops take
-# the new names. Sign-off's equivalence does not pair such arrays by itself. The transplant's comparison then
-# checks the pairing, and a flop that is only renamed keeps its place and wiring.
+# elsewhere in the design can switch between the two. The ECO synthesis gives such flops their base names again.
+# An array whose flops still match the database's only by flat position or with two indices swapped stops the
+# edit, because the transplant would otherwise add it a second time under the new names.
 proc eco::register_names {tag} {
   variable cells
   variable master
@@ -1332,13 +1331,13 @@ proc eco::index_pairs {old_bits new_bits order} {
   return $pairs
 }
 
-proc eco_match_register_names {netlist report} {
+proc eco_check_register_names {netlist report} {
   eco::read_netlist $netlist new
   eco::read_block old
   set new_groups [eco::register_names new]
   set old_groups [eco::register_names old]
-  set block [ord::get_db_block]
-  set renames {}
+  set handle [open $report w]
+  set count 0
   dict for {stem old_bits} $old_groups {
     if {![dict exists $new_groups $stem]} continue
     set new_bits [dict get $new_groups $stem]
@@ -1353,30 +1352,67 @@ proc eco_match_register_names {netlist report} {
     foreach order {flat swapped} {
       set pairs [eco::index_pairs $old_bits $new_bits $order]
       if {[llength $pairs]} {
-        dict set renames $stem [list $order $pairs]
+        puts $handle "$stem: [expr {[llength $pairs] / 2}] flops named otherwise in the netlist, paired [expr {$order eq "flat" ? "by flat position" : "with the two indices swapped"}]"
+        foreach {old_name new_name} $pairs {
+          puts $handle "  $old_name -> $new_name"
+        }
+        incr count [expr {[llength $pairs] / 2}]
         break
       }
     }
   }
+  puts $handle "flops named otherwise $count"
+  close $handle
+  if {$count} {
+    error "$count flops of the database carry other names in $netlist, listed in $report"
+  }
+}
 
-  # Two passes, since an old name can be another flop's new one. The database keeps brackets escaped.
-  set handle [open $report w]
+# Buffers that the repair adds take the level's prefix as well, so that one pattern finds every cell that an ECO
+# adds apart from its new registers, which keep the netlist's names.
+proc eco_name_repair_cells {snapshot prefix} {
   set count 0
-  set pending {}
-  dict for {stem entry} $renames {
-    lassign $entry order pairs
-    puts $handle "$stem: [expr {[llength $pairs] / 2}] flops renamed, paired [expr {$order eq "flat" ? "by flat position" : "with the two indices swapped"}]"
-    foreach {old_name new_name} $pairs {
-      puts $handle "  $old_name -> $new_name"
-      set inst $::eco::handle(old,$old_name)
-      $inst rename eco_rename_[incr count]
-      lappend pending $inst $new_name
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_fill $inst] || [dict exists $snapshot [$inst getName]] || $inst in $::eco::new_insts} continue
+    $inst rename [eco::unique_name ${prefix}_[$inst getName]]
+    incr count
+  }
+  return $count
+}
+
+# CHANGED CELLS
+# Every cell against the snapshot taken before the edit, fill left out as there. A cell counts as moved when its
+# place or orientation changed and as resized when its master did. The list names each cell with its master.
+proc eco_cell_changes {snapshot list_file} {
+  set changes [dict create added {} removed {} moved {} resized {}]
+  set present {}
+  set handle [open $list_file w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_fill $inst]} continue
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    dict set present $name 1
+    if {![dict exists $snapshot $name]} {
+      dict lappend changes added $name
+      puts $handle "added $name $master"
+      continue
+    }
+    lassign [dict get $snapshot $name] old_master location orient
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      dict lappend changes moved $name
+      puts $handle "moved $name $master"
+    }
+    if {$old_master ne $master} {
+      dict lappend changes resized $name
+      puts $handle "resized $name $old_master $master"
     }
   }
-  foreach {inst new_name} $pending {
-    $inst rename [string map {[ \\[ ] \\]} $new_name]
+  dict for {name entry} $snapshot {
+    if {![dict exists $present $name]} {
+      dict lappend changes removed $name
+      puts $handle "removed $name [lindex $entry 0]"
+    }
   }
-  puts $handle "registers renamed $count"
   close $handle
-  return $count
+  return [join [lmap {kind names} $changes {string cat "$kind [llength $names]"}] ", "]
 }

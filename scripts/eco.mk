@@ -50,17 +50,21 @@ eco1_bench eco2_bench: eco%_bench: $(ECO_ROOT)/mesite_tlm_eco%/src/designs/$(DES
 	signoff run signoff/$(DESIGN)_eco$*.toml --only bench -j $(THREADS) --out $(ECO_OUT)/$(DESIGN)_eco$*_bench
 
 # ECO SYNTHESIS
-# The flow's synthesis script on the patched RTL, in read order. Its netlist is the level's files.synth.
+# The flow's synthesis script on the patched RTL, in read order, after which flops whose array synthesis numbered
+# otherwise take the base netlist's names. Its netlist is the level's files.synth.
 eco_synth: eco1_synth eco2_synth
 
 eco1_synth eco2_synth: eco%_synth: $(ECO_ROOT)/mesite_tlm_eco%/1_synth.v
 
-$(ECO_ROOT)/mesite_tlm_eco%/synth.sum: $(ECO_ROOT)/mesite_tlm_eco%/src/designs/$(DESIGN).json
-	md5sum flow/synth.tcl flow/kit.tcl $(addprefix $(ECO_ROOT)/mesite_tlm_eco$*/src/,$(RTL_FILES)) > $@.new
+$(ECO_ROOT)/mesite_tlm_eco%/synth.sum: $(ECO_ROOT)/mesite_tlm_eco%/src/designs/$(DESIGN).json $(BUILD_DIR)/1_synth.v
+	md5sum eco/synth.tcl flow/synth.tcl flow/kit.tcl $(BUILD_DIR)/1_synth.v \
+	  $(addprefix $(ECO_ROOT)/mesite_tlm_eco$*/src/,$(RTL_FILES)) > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_ROOT)/mesite_tlm_eco%/1_synth.v: $(ECO_ROOT)/mesite_tlm_eco%/synth.sum
 	mkdir -p $(ECO_ROOT)/mesite_tlm_eco$*/logs
 	BUILD_DIR=$(ECO_ROOT)/mesite_tlm_eco$* RTL_FILES="$(addprefix $(ECO_ROOT)/mesite_tlm_eco$*/src/,$(RTL_FILES))" \
-	  $(TIMED) yosys -q -l $(ECO_ROOT)/mesite_tlm_eco$*/logs/1_synth.log -c flow/synth.tcl 2>&1 | tail -1
+	  ECO_BASE_NETLIST=$(BUILD_DIR)/1_synth.v \
+	  $(TIMED) yosys -q -l $(ECO_ROOT)/mesite_tlm_eco$*/logs/1_synth.log -c eco/synth.tcl 2>&1 | tail -1
 	test -s $@
+	tail -1 $(ECO_ROOT)/mesite_tlm_eco$*/reports/1_synth_register_names.txt

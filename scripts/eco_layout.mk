@@ -8,7 +8,7 @@ ECO_LAYOUT_SCRIPTS := flow/eco_transplant.tcl flow/eco_edit.tcl $(OPENROAD_SCRIP
 ECO1_DIR := $(ECO_ROOT)/mesite_tlm_eco1
 ECO2_DIR := $(ECO_ROOT)/mesite_tlm_eco2
 
-.PHONY: eco_layout eco1_layout eco2_layout
+.PHONY: eco_layout eco1_layout eco2_layout eco_plan eco1_plan eco2_plan
 
 eco_layout: eco1_layout eco2_layout
 
@@ -45,3 +45,45 @@ $(ECO1_DIR)/8_eco.spef $(ECO2_DIR)/8_eco.spef: %/8_eco.spef: %/8_eco.odb flow/fi
 	BUILD_DIR=$* FINAL=$*/8_eco $(TIMED) openroad -no_splash -exit flow/final.tcl > $*/logs/8_eco_final.log 2>&1 \
 	  || (tail -20 $*/logs/8_eco_final.log; exit 1)
 	tail -1 $*/logs/8_eco_final.log
+
+# PLAN ONLY
+# The same scripts with ECO_PLAN_ONLY set stop before the detailed route and write 8_eco_plan.odb with the list of
+# cells added, removed, moved and resized. The second level's plan starts from the first level's, which has no
+# extraction, so it reads the base's.
+eco_plan: eco1_plan eco2_plan
+
+eco1_plan: $(ECO1_DIR)/8_eco_plan.odb
+eco2_plan: $(ECO2_DIR)/8_eco_plan.odb
+
+define eco_plan_run
+	mkdir -p $(1)/logs $(1)/reports
+	BUILD_DIR=$(1) ECO_BASE=$(2) ECO_SPEF=$(3) ECO_NETLIST=$(1)/1_synth.v ECO_PLAN_ONLY=1 \
+	  $(TIMED) openroad -no_splash -exit $(4) > $(1)/logs/8_eco_plan.log 2>&1 || (tail -20 $(1)/logs/8_eco_plan.log; exit 1)
+	tail -1 $(1)/logs/8_eco_plan.log >> $(1)/reports/8_eco_plan.txt
+	cat $(1)/reports/8_eco_plan.txt
+endef
+
+$(ECO1_DIR)/8_eco_plan.odb: $(FINAL).odb $(FINAL).spef $(ECO1_DIR)/1_synth.v $(ECO1_DIR)/layout.sum
+	$(call eco_plan_run,$(ECO1_DIR),$(FINAL).odb,$(FINAL).spef,eco/eco1.tcl)
+
+$(ECO2_DIR)/8_eco_plan.odb: $(ECO1_DIR)/8_eco_plan.odb $(FINAL).spef $(ECO2_DIR)/1_synth.v $(ECO2_DIR)/layout.sum
+	$(call eco_plan_run,$(ECO2_DIR),$(ECO1_DIR)/8_eco_plan.odb,$(FINAL).spef,eco/eco2.tcl)
+
+# REGISTER NAMES FAILING CASE
+# The first level's netlist with one link-status group's pre-counter flops numbered per counter, as a resynthesis
+# can number them, must stop the edit before it changes anything, naming the 570 flops whose names differ.
+ECO_NAMES_CASE := $(ECO1_DIR)/cases/register_names
+
+.PHONY: test_eco_register_names
+
+test_eco_register_names: $(FINAL).odb $(ECO1_DIR)/1_synth.v
+	rm -rf $(ECO_NAMES_CASE)
+	mkdir -p $(ECO_NAMES_CASE)
+	perl -pe 's/u_ls2\.count\[(\d+)\]\[(\d+)\]/"u_ls2.count[" . ($$1 * 32 + int($$2 \/ 6)) . "][" . ($$2 % 6) . "]"/ge' \
+	  $(ECO1_DIR)/1_synth.v > $(ECO_NAMES_CASE)/1_synth.v
+	! cmp -s $(ECO1_DIR)/1_synth.v $(ECO_NAMES_CASE)/1_synth.v
+	! BUILD_DIR=$(ECO_NAMES_CASE) ECO_BASE=$(FINAL).odb ECO_NETLIST=$(ECO_NAMES_CASE)/1_synth.v \
+	  openroad -no_splash -exit eco/register_names_case.tcl > $(ECO_NAMES_CASE)/check.log 2>&1
+	grep -q '570 flops of the database carry other names' $(ECO_NAMES_CASE)/check.log
+	grep -qx 'flops named otherwise 570' $(ECO_NAMES_CASE)/reports/8_eco_register_names.txt
+	@echo "the ECO layout stops on a netlist whose u_ls2.count flops are numbered per counter"

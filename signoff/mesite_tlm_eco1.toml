@@ -4,6 +4,7 @@ patience = 4
 
 [vars]
 final = "build/mesite_tlm_eco1/8_eco"
+start = "build/mesite_tlm/8_eco"     # rev A, routed and repaired
 
 [files]
 synth = "build/mesite_tlm_eco1/1_synth.v"
@@ -143,6 +144,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the flow after synthesis"
+
+# FROZEN LAYOUT
+# ECO 1 only adds cells, the byte-increment gates named eco1_*, and an added cell changes no start cell's place, so
+# nothing is excepted. An entry that matches no change fails the check. The cells that the edit adds, moves or
+# removes are listed in build/mesite_tlm_eco1/reports/8_eco_cells.txt.
+
+[frozen]
+start = "$start.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+[[goal]]
+figure = "eco_cells_added_moved"
+value = "cells_added + cells_moved"
+max = 200                            # per ECO
 
 # POWER
 

@@ -4,6 +4,7 @@ patience = 4
 
 [vars]
 final = "build/mesite_tlm_eco2/8_eco"
+start = "build/mesite_tlm_eco1/8_eco"  # rev A with ECO 1
 
 [files]
 synth = "build/mesite_tlm_eco2/1_synth.v"
@@ -143,6 +144,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the flow after synthesis"
+
+# FROZEN LAYOUT
+# Added cells (the alarm logic and its repair buffers, named eco2_*) change no start cell's place and are not
+# excepted, since an entry that matches no change fails the check. The two new flops are new sinks of the clock
+# tree, and the transplant removes ten gates of the response data logic whose cones it copies anew. The cells that
+# the edit adds, moves or removes are listed in build/mesite_tlm_eco2/reports/8_eco_cells.txt.
+
+[frozen]
+start = "$start.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+  "u_status.sticky[3]*", "u_status.enable[3]*",
+  "_53649_", "_53665_", "_53685_", "_53686_", "_54261_", "_54277_", "_54296_", "_54297_", "_54490_", "_54507_",
+]
+reason = "ECO 2 adds the alarm and alarm_enable flops to the status register's ungated clock leaf, and the transplant removes ten gates of the response data logic of bits 3 and 19, whose cones it copies anew"
+
+[[goal]]
+figure = "eco_cells_added_moved"
+value = "cells_added + cells_moved"
+max = 200                            # per ECO
 
 # POWER
 
