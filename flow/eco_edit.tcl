@@ -87,6 +87,11 @@ proc eco_legalize {snapshot} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  # A site kept free on each side of a moved cell leaves its neighbours' pins reachable. An ECO route once stopped
+  # two hours in on a flop's scan input (DRT-1231) beside the new hold buffers.
+  if {[llength $changed]} {
+    set_placement_padding -instances [get_cells [lmap inst $changed {$inst getName}]] -left 1 -right 1
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -142,9 +147,13 @@ proc eco_route {drc_report} {
     set block [ord::get_db_block]
     set count 0
     foreach {- pin} $pins {
-      set pin [string map {\\ {}} $pin]
+      # The message escapes brackets as the database's names do, so the name is looked up as printed first.
       set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
       if {$inst eq "NULL"} {
         error "DRT-1231 names $pin, which is not in the database"
       }
