@@ -246,16 +246,9 @@ mW more and its worst points moved from the macros to the macros' clock
 buffers, whose current enters through the thin M1 and M2 rails.
 
 The clock got worse. ``check_skew`` reads 128.8 ps at SS and 90.0 ps at FF
-against 80 ps (79.1 and 47.6 in the first pass). The slow leaves are in
-the export formatter: ``clknet_3_4__leaf_u_export.gclk_regs`` has one BUFx12
-for 10 sinks over 37 by 35 um, within the 50 um cluster diameter, yet its
-pins read 156 ps at TT. The clock is routed on M4 to M7, and M6 and M7 now
-carry the grid's straps on 45% and 56% of their width, so clock wires and
-their vias detour round the straps' via arrays. The tree was built with an
-M5 wire estimate that has no vias. The next attempt must build the leaves
-to a slew target with the routed wire's resistance (a higher clock wire RC
-for the tree builder, or clock routing that keeps to M4 and M5 at a
-non-default width), and check it at global route.
+against 80 ps (79.1 and 47.6 in the first pass), and 30 clock pins read up
+to 156 ps of slew at TT. The causes, found on the extraction, and the
+repair are in the next section.
 
 Setup lost 26 ps between global route (-14.3 ps after repair) and the
 route. With the flow's extraction now equal to sign-off's, the flow's own
@@ -264,14 +257,90 @@ final report read exactly -40.5 ps on the same endpoint.
 Post-route repair
 -----------------
 
-``make eco THREADS=8`` on this database read the routed extraction, fixed
-14 slew violations with four buffers, brought setup to +10.0 ps in its own
-view with 34 resized cells (31 Vt swaps) and three pin swaps, and added 41
-hold buffers: 89 cells changed, 9,427 fill cells cleared around them and
-3,688 nets unrouted for the router. Its detailed route was stopped when it
-and the sign-off run together left no free memory; it has not been run to
-the end. Routing this block once took 2 h and 38 GB, so the repair's route
-needs the machine to itself.
+A first ``make eco THREADS=8`` on this database (timing only) fixed 14
+slew violations with four buffers, brought setup to +10.0 ps in its own
+view and added 41 hold buffers. Its route was stopped for memory. It left
+the clock as it was, so the repair was widened to the tree before its route
+was run again.
+
+Clock tree on the extracted wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Grouped by clock gate, the extracted arrivals at SS lay within a
+picosecond inside most gates, but the gates' means spread from 463.7 ps
+(``u_ls1``'s own registers) to 551.1 ps (``u_export``). The leaf nets
+themselves added little: the mean delay from a leaf buffer's input to its
+sinks had a standard deviation of 7.6 ps over 1,006 leaves, against 25.4 ps
+for the arrival at the leaf buffers. Two faults account for most of it:
+
+* The tree stage had put up to five delay buffers after the gates that
+  looked early on placement estimates (``u_export``, ``u_mgmt``,
+  ``u_bank2``, ``u_ls3``). Routed, those branches were late.
+* Leaf nets whose sinks lie on both sides of a macro column were routed
+  round the macros. ``clknet_3_4__leaf_u_export.gclk_regs`` runs from its
+  buffer at (203.8, 32.0) up over the bank macros to y = 90 um and back
+  down to ``u_export.epoch_count[9]`` at (169.3, 41.4), since the store
+  and bank macros from x = 175 to 201 um leave no gap below y = 77 um. M5
+  over the macros is taken by the macro grid's straps. The far pins of such
+  leaves read 140 to 160 ps of slew.
+
+A global-route estimate does not serve to rebalance the tree: on
+``6_grt.odb`` routed again it read the sinks 85.5 ps later than the
+extraction on average, with a standard deviation of 21.4 ps, and unit by
+unit from 16 to 130 ps later. The repair therefore mends the tree on the
+routed database's own extraction before timing is repaired
+(``flow/eco_clock.tcl``). Clock pins over 50 ps at SS get a sibling leaf
+buffer among them, driven from the leaf buffer's input net; late gates
+lose delay buffers from the front of their chain, and the tree builder's
+delay buffers go where every sink below them is late; early gates get
+BUFx4 delay buffers at their output; late SRAM clock buffers are driven
+from higher up their gate's tree. Nets with changed pins are estimated from
+the placement, and every other net keeps its extracted values.
+
+The repair's own estimate of the core_clk arrivals at SS, from the run's
+report (``build/mesite_tlm/reports/8_eco.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - registers
+     - SRAM clock pins
+     - all sinks
+   * - as routed
+     - 459.3 to 588.2 (128.8)
+     - 487.0 to 565.7 (78.7)
+     - 128.8
+   * - 30 new leaf buffers, 8 delay buffers removed
+     - 459.3 to 539.9 (80.6)
+     - 487.0 to 565.7 (78.7)
+     - 106.3
+   * - 14 delay buffers inserted
+     - 474.0 to 539.9 (65.9)
+     - 499.3 to 565.7 (66.4)
+     - 91.7
+   * - 12 SRAM clock buffers moved up
+     - 474.0 to 540.7 (66.7)
+     - 471.2 to 527.4 (56.2)
+     - 69.5
+
+The moved SRAM buffers' new input pins have no extracted wire, so their
+early figures are optimistic. With the clock moved, setup read -68.5 ps and
+hold -49.9 ps at SS (658 endpoints, most of them scan inputs between
+branches). After repair with a 10 ps setup margin, buffer removal left out
+(it needs global routes that a routed database read into a session does
+not have), the repair's view read setup +0.8 ps and hold +3.8 ps at FF and
++3.2 ps at SS. 534 cells were added and 44 resized; 33,853 fill cells
+were cleared and 16,667 nets unrouted.
+
+That route (``make eco THREADS=12``) stopped 2 h 35 min in, in the
+router's third pass with 2,201 violations left, on a flop's scan input
+without an access point (DRT-1231, ``u_bank1.history_bytes[53]``). The
+retry could not look the pin up, because the message and the database
+escape the brackets and the script removed the escapes. Both are fixed:
+the lookup takes the name as printed, and moved cells keep one free site on
+each side while they are legalized. The second run was started on the
+same inputs otherwise.
 
 DRC windows
 -----------
@@ -285,9 +354,9 @@ classes that stock blocks also break, which sign-off does not judge). So
 Not done in this pass
 ---------------------
 
-* The post-route repair's route, and so a final database with setup, hold
-  and slew met.
-* The clock leaves' slew and the skew (see above).
+* The post-route repair's route with the clock mended, and so a final
+  database with its sign-off run (the first run stopped on DRT-1231, see
+  above).
 * ``make signoff`` from a clean checkout. The stages ran one by one from
   the committed scripts; the repair stage and its successors did not run.
 * ``power_ratio``, ``fourstate`` and the failing cases of the own checks on

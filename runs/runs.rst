@@ -152,6 +152,17 @@ gives that. Clocks are ideal before the clock tree.
      - n/a
      - n/a
      - `closure.rst <closure.rst>`__
+   * - closure, post-route repair with the clock mended, first route
+     - 6b00c14
+     - repair done, detailed route stopped on DRT-1231 in its third pass
+     - +0.8 (flow's view)
+     - 0.0 (flow's view)
+     - +3.8 (flow's view)
+     - n/a
+     - 2,201 router markers when stopped
+     - n/a
+     - 534 added, 44 resized
+     - `closure.rst <closure.rst>`__
 
 The function checks of the RTL (bench, mutants, coverage, goals) are in
 `function_checks.rst <function_checks.rst>`_.
