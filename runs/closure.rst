@@ -339,8 +339,20 @@ without an access point (DRT-1231, ``u_bank1.history_bytes[53]``). The
 retry could not look the pin up, because the message and the database
 escape the brackets and the script removed the escapes. Both are fixed:
 the lookup takes the name as printed, and moved cells keep one free site on
-each side while they are legalized. The second run was started on the
-same inputs otherwise.
+each side while they are legalized.
+
+The second run (commit 24e23b4) placed the same 534 cells (largest move
+11.2 um) and unrouted 16,722 nets. Its router passes went as before:
+22,933 markers after the first pass (44 min), 2,950 after the second
+(57 min), and it stopped again on the same pin, 30 min into the third pass
+with 2,184 markers left. The padding did not touch that flop, which is not
+a changed cell. The retry unrouted the 114 nets around the pin and started
+the router again from its first pass; it was stopped, since it could not
+end within the session. The pin's access has not been examined. A route
+that stops on DRT-1231 loses its passes, so the next attempt must find the
+pins without access before routing (the router's own pin-access step on
+the placed database) or route in stages that save the database between
+passes.
 
 DRC windows
 -----------

@@ -163,6 +163,17 @@ gives that. Clocks are ideal before the clock tree.
      - n/a
      - 534 added, 44 resized
      - `closure.rst <closure.rst>`__
+   * - closure, post-route repair with the clock mended, second route
+     - 24e23b4
+     - repair done, detailed route stopped on DRT-1231 on the same pin
+     - +0.8 (flow's view)
+     - 0.0 (flow's view)
+     - +3.8 (flow's view)
+     - n/a
+     - 2,184 router markers when stopped
+     - n/a
+     - 534 added, 44 resized
+     - `closure.rst <closure.rst>`__
 
 The function checks of the RTL (bench, mutants, coverage, goals) are in
 `function_checks.rst <function_checks.rst>`_.

@@ -6,7 +6,7 @@ Mesite-TLM is the statistics and link-health telemetry engine of one 64-link qua
 
 The picture shows the routed block (closure pass, stages of commit 3a3c816): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band. The placed block is in [doc/img/mesite_tlm_placed.png](doc/img/mesite_tlm_placed.png).
 
-**The design is not signed off.** The closure pass rebuilt the power grid, and the routed block now meets the static IR-drop limit (1.19% on VDD, 1.75% on VSS against 2%), with DRC, LVS and routing clean. Its sign-off run, made on the routed database before the post-route repair, still misses setup (-40.5 ps) and hold (-7.2 ps), 36 data pins' slew, and the clock: 30 clock pins read up to 156 ps of slew against 60 ps, and the core_clk skew reads 128.8 ps against 80 ps. The extraction shows why: the tree's gated branches drifted apart once routed, and leaf nets spanning a macro column detour round it. The post-route repair (`make eco`) now mends the tree on the extracted wires (its own estimate: skew 69.5 ps) and then repairs setup, hold and slew, but its route has not yet been run to the end: the first run stopped on a router error two and a half hours in. The open items are listed in [signoff/pending](signoff/pending) and recorded in [runs/closure.rst](runs/closure.rst). The two functional ECOs are written as patches and layout scripts with frozen-layout sign-off tables; they pass their bench and, on plan runs stopped before routing, sign-off's frozen check (64 and 104 cells added, none moved); no ECO database has been routed yet.
+**The design is not signed off.** The closure pass rebuilt the power grid, and the routed block now meets the static IR-drop limit (1.19% on VDD, 1.75% on VSS against 2%), with DRC, LVS and routing clean. Its sign-off run, made on the routed database before the post-route repair, still misses setup (-40.5 ps) and hold (-7.2 ps), 36 data pins' slew, and the clock: 30 clock pins read up to 156 ps of slew against 60 ps, and the core_clk skew reads 128.8 ps against 80 ps. The extraction shows why: the tree's gated branches drifted apart once routed, and leaf nets spanning a macro column detour round it. The post-route repair (`make eco`) now mends the tree on the extracted wires (its own estimate: skew 69.5 ps) and then repairs setup, hold and slew, but its route has not yet been run to the end: two runs stopped on the same router error (a pin without an access point) in the router's third pass, two and a half hours in. The open items are listed in [signoff/pending](signoff/pending) and recorded in [runs/closure.rst](runs/closure.rst). The two functional ECOs are written as patches and layout scripts with frozen-layout sign-off tables; they pass their bench and, on plan runs stopped before routing, sign-off's frozen check (64 and 104 cells added, none moved); no ECO database has been routed yet.
 
 **RTL freeze.** The RTL is frozen at commit 89e8412, the last commit that changed rtl/ or models/. The first full pass called for no RTL change: its misses lie in the power grid and in repair. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message and in runs/.
 
