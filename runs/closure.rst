@@ -348,11 +348,15 @@ The second run (commit 24e23b4) placed the same 534 cells (largest move
 with 2,184 markers left. The padding did not touch that flop, which is not
 a changed cell. The retry unrouted the 114 nets around the pin and started
 the router again from its first pass; it was stopped, since it could not
-end within the session. The pin's access has not been examined. A route
-that stops on DRT-1231 loses its passes, so the next attempt must find the
-pins without access before routing (the router's own pin-access step on
-the placed database) or route in stages that save the database between
-passes.
+end within the session. On the repair's placed database (the same script
+stopped before routing), the flop sits at (128.25, 58.32) um between
+bank 1's macros, no cell the repair added or moved lies within 1 um of it,
+and the router's own pin-access step (``pin_access``) completed with no
+message about it. The pin loses its access only during routing, most
+likely to wires of neighbouring nets that the repair kept, so a pin-access
+check before routing does not catch it. A route that stops on DRT-1231
+loses its passes, so the next attempt must route in stages that save the
+database between passes, or unroute the pin's neighbours up front.
 
 DRC windows
 -----------
