@@ -31,7 +31,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all ci ci_function ci_fourstate ci_flow ci_early picture synth floorplan scan place clean check_floorplan test_check_floorplan FORCE
+.PHONY: all ci ci_function ci_fourstate ci_flow ci_early ci_eco picture synth floorplan scan place clean check_floorplan test_check_floorplan FORCE
 
 all: place
 
@@ -127,16 +127,24 @@ $(BUILD_DIR)/7_route.def $(BUILD_DIR)/7_route.v: $(BUILD_DIR)/7_route.odb
 	test -s $@
 
 # POST-ROUTE REPAIR
-# Setup, hold and slew are repaired on the routed database with the final stage's extraction of it, and the
-# changed nets routed again.
+# Setup, hold and slew are repaired on the routed database with the final stage's extraction of it; the repaired
+# placement is then routed again.
 eco: $(BUILD_DIR)/8_eco.odb
 
 $(BUILD_DIR)/eco.sum: FORCE
 	$(call stamp,flow/eco.tcl flow/eco_edit.tcl flow/eco_clock.tcl $(OPENROAD_SCRIPTS))
 
-$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef $(BUILD_DIR)/eco.sum
+$(BUILD_DIR)/8_eco_placed.odb: $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef $(BUILD_DIR)/eco.sum
 	$(TIMED) openroad -no_splash -exit flow/eco.tcl > $(BUILD_DIR)/logs/8_eco.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/8_eco.log; exit 1)
 	tail -1 $(BUILD_DIR)/logs/8_eco.log
+
+# The repaired placement is routed again in a session of its own.
+$(BUILD_DIR)/eco_route.sum: FORCE
+	$(call stamp,flow/eco_route.tcl $(OPENROAD_SCRIPTS))
+
+$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco_placed.odb $(BUILD_DIR)/eco_route.sum
+	$(TIMED) openroad -no_splash -exit flow/eco_route.tcl > $(BUILD_DIR)/logs/8_eco_route.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/8_eco_route.log; exit 1)
+	tail -1 $(BUILD_DIR)/logs/8_eco_route.log
 
 $(BUILD_DIR)/8_eco.def $(BUILD_DIR)/8_eco.v: $(BUILD_DIR)/8_eco.odb
 	test -s $@
@@ -266,7 +274,7 @@ test_fourstate:
 # that matches nothing, an illegal macro or an unconnected supply. The early sign-off reads that database.
 ci:
 	@passed=0; failed=0; \
-	for step in ci_function ci_fourstate ci_flow ci_early; do \
+	for step in ci_function ci_fourstate ci_flow ci_early ci_eco; do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
@@ -283,6 +291,15 @@ ci_flow:
 
 ci_early: $(BUILD_DIR)/3_scan.odb
 	signoff run signoff/$(DESIGN).toml --early $< -j $(THREADS) --out build/signoff/ci_early
+
+# The ECO levels: the patch tree's failing case, each level's bench on its patched tree, and the early sign-off of
+# each level on its patched RTL synthesized with the base netlist's register names.
+ci_eco: $(BUILD_DIR)/1_synth.v
+	$(MAKE) test_eco_patch eco1_bench eco2_bench eco1_synth eco2_synth
+	for level in 1 2; do \
+	  signoff run signoff/$(DESIGN)_eco$$level.toml --early $(ECO_ROOT)/$(DESIGN)_eco$$level/1_synth.v -j $(THREADS) \
+	    --out build/signoff/ci_eco$${level}_early || exit 1; \
+	done
 
 # SIGN-OFF SCRIPTS
 -include scripts/gatelevel.mk

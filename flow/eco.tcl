@@ -133,39 +133,17 @@ if {[info exists ::env(ECO_PLAN_ONLY)]} {
 }
 
 # PLACEMENT OF THE CHANGES
+# The route follows in a session of its own (flow/eco_route.tcl), which routes every signal net again from this
+# placement. Routing only the changed nets and their neighbours (16,700 of them) stopped twice in the router's third
+# pass on a flop's scan input that the repair had not touched (DRT-1231: a routing window holds a wire ending on the
+# pin but none of the pin's access points), and each of its passes ran longer than the same pass of the first route,
+# which routed every net from global routes and did not stop.
 set fill_removed [eco_clear_fill $changed 3.0]
 eco_legalize $snapshot
 set changed [eco_changed $snapshot]
-set unrouted [eco_unroute [concat $changed $::eco_clock_touched] 1.0]
-puts "fill cells removed $fill_removed, nets unrouted $unrouted"
-global_route -end_incremental
-filler_placement [eco_fill_cells]
 check_placement -verbose
-global_connect
-
-# DETAILED ROUTE
-eco_route $report_dir/8_eco_drc.rpt
-if {![design_is_routed]} {
-  error "some nets are not routed"
-}
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-  error "detailed routing ends with $violations violations, listed in $report_dir/8_eco_drc.rpt"
-}
-check_antennas -report_file $report_dir/8_antennas.txt
-
-# CHECKS
-global_connect
-check_placement -verbose
-check_constraints
-check_macros
-check_supplies 1
-
-# VIEWS
-write_db $build_dir/8_eco.odb
-write_def $build_dir/8_eco.def
-write_verilog $build_dir/8_eco.v
+write_db $build_dir/8_eco_placed.odb
 
 set handle [open $report_dir/8_eco.txt a]
-puts $handle "cells added, resized or moved [llength $changed], fill cells removed $fill_removed, nets unrouted $unrouted"
+puts $handle "cells added, resized or moved [llength $changed], fill cells removed $fill_removed"
 close $handle
