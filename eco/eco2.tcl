@@ -1,6 +1,7 @@
 source flow/openroad.tcl
 source flow/eco_edit.tcl
 source flow/eco_transplant.tcl
+source flow/eco_pins.tcl
 
 set start [clock seconds]
 read_db $::env(ECO_BASE)
@@ -54,6 +55,8 @@ set changed [eco_changed $snapshot]
 # Only the nets on the new cells and the nets whose pins changed lose their wires. A margin would also strip the
 # clock leaves and scan enables of the flops beside them, which the frozen tree should keep.
 set unrouted [expr {[eco_unroute $changed 0.0] + [eco_unroute_touched]}]
+# Kept wires that end on a pin on a gcell line would stop the router (flow/eco_pins.tcl).
+incr unrouted [llength [eco_unroute_grid_pins]]
 puts "cells added or moved [llength $changed], fill cells removed $fill_removed, nets unrouted $unrouted"
 global_route -end_incremental
 filler_placement [eco_fill_cells]
