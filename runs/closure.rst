@@ -352,11 +352,41 @@ end within the session. On the repair's placed database (the same script
 stopped before routing), the flop sits at (128.25, 58.32) um between
 bank 1's macros, no cell the repair added or moved lies within 1 um of it,
 and the router's own pin-access step (``pin_access``) completed with no
-message about it. The pin loses its access only during routing, most
-likely to wires of neighbouring nets that the repair kept, so a pin-access
-check before routing does not catch it. A route that stops on DRT-1231
-loses its passes, so the next attempt must route in stages that save the
-database between passes, or unroute the pin's neighbours up front.
+message about it.
+
+Cause of DRT-1231
+~~~~~~~~~~~~~~~~~
+
+Read from ``7_route.odb`` (its access points and the wire of net
+``_07054_``, decoded with OpenROAD's Python API) and from the router's
+worker set-up in OpenROAD's published source: the scan input of the SDFHx1 has an M2 shape
+from x = 128.717 to 128.840 um, its one access point is at x = 128.745 um,
+and the kept wire of its net ends on that shape at x = 128.820 um, which is
+gcell line 226 (gcells are 0.57 um). A router window takes in every pin
+that a wire ends on inside it and stops when none of that pin's access
+points lies inside. With windows of seven gcells offset by 0, -2 and -5
+gcells in the first three passes (the published default schedule, not read
+from this build), only the third pass has a window edge on line 226
+(33 x 7 - 5), and the window east of it takes in the pin from the wire's
+end without its access point. The first route
+made that wire in a later pass and never set a window there again; the
+repair's route kept it from the start, which is why both runs stopped on
+the same pin at the same point and why a pin-access check before routing
+saw nothing.
+
+A scan of every kept wire for an end on a gcell line inside a pin of its
+own net (``flow/eco_pins.tcl``) finds 84 such nets on ``7_route.odb``,
+``_07054_`` among them, in 22 s. The functional ECO scripts remove those
+nets' wires before their incremental routes. The post-route repair of the
+base no longer keeps any wire: ``flow/eco_route.tcl`` removes every signal
+wire and all fill from the repaired placement and routes it as the route
+stage does (global route with the same layers and adjustment, fill with
+decaps, detailed route). That choice was made before the cause was known,
+from the measured run times: the incremental route's first two passes took
+44 and 57 min against 22 and 39 min for the first route's, with about as
+many markers. The repair stage was meant to route incrementally; the
+full route of the repaired placement stands in its place, for the reasons
+above.
 
 DRC windows
 -----------
