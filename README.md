@@ -41,7 +41,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only a
 make ci
 ```
 
-This is what CI runs (through `.ci/run`). It runs `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset checks with their failing cases, the copy-slot proof and its failing case, the flow through global placement and scan stitching with the floorplan check and its failing case, and `signoff run --early` on the stitched database, then prints the number of steps passed and failed.
+This is what CI runs (through `.ci/run`). It runs `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset checks with their failing cases, the copy-slot proof and its failing case, the flow through global placement and scan stitching with the floorplan check and its failing case, and `signoff run --early` on the stitched database; for both ECO levels, the patch tree's failing case, the bench on the patched tree and `signoff run --early` on the patched, synthesized netlist. It then prints the number of steps passed and failed.
 
 ## Building
 
@@ -55,7 +55,7 @@ This is what CI runs (through `.ci/run`). It runs `signoff run --only lock,desig
 | `make grt` | global route, repair with global-route parasitics, fill |
 | `make route` | detailed route, routed database, DEF and netlist, routed picture |
 | `make final` | extraction with the platform's rules and via resistances, and the final timing report |
-| `make eco` | on the routed database with the final stage's extraction of it: clock leaves split, gated branches and SRAM clock pins rebalanced, then setup, hold and slew repaired and the changed nets routed again; its result is the final database |
+| `make eco` | on the routed database with the final stage's extraction of it: clock leaves split, gated branches and SRAM clock pins rebalanced, then setup, hold and slew repaired (`flow/eco.tcl`); the repaired placement is then routed again in full, from global route (`flow/eco_route.tcl`); its result is the final database |
 | `make gds` | GDS streamed with KLayout, macros left as empty cells |
 | `make signoff` | everything to GDS, then the `signoff` command and the project's own checks |
 | `make handoff` | for rev A and rev B: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the pin order, in `build/handoff` |
