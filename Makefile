@@ -149,6 +149,20 @@ $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco_placed.odb $(BUILD_DIR)/eco_route.sum
 $(BUILD_DIR)/8_eco.def $(BUILD_DIR)/8_eco.v: $(BUILD_DIR)/8_eco.odb
 	test -s $@
 
+# TOUCH-UP
+# Setup, hold and slew left by the full route of the repair are repaired on its extraction, with the clock tree
+# kept, and only the changed nets routed again. Not yet in the chain to the final views.
+.PHONY: touch
+touch: $(BUILD_DIR)/9_touch.odb
+
+$(BUILD_DIR)/touch.sum: FORCE
+	$(call stamp,flow/eco_touch.tcl flow/eco_edit.tcl flow/eco_pins.tcl $(OPENROAD_SCRIPTS))
+
+$(BUILD_DIR)/9_touch.odb: $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.spef $(BUILD_DIR)/touch.sum
+	TOUCH_BASE=$(BUILD_DIR)/8_eco.odb TOUCH_OUT=$(BUILD_DIR)/9_touch $(TIMED) openroad -no_splash -exit flow/eco_touch.tcl \
+	  > $(BUILD_DIR)/logs/9_touch.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/9_touch.log; exit 1)
+	tail -1 $(BUILD_DIR)/logs/9_touch.log
+
 # The routed database's extraction and timing report, which the repair reads.
 ifneq ($(FINAL),$(BUILD_DIR)/7_route)
 $(BUILD_DIR)/7_route.spef: $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/final.sum

@@ -1,0 +1,95 @@
+source [file dirname [info script]]/openroad.tcl
+source [file dirname [info script]]/eco_edit.tcl
+source [file dirname [info script]]/eco_pins.tcl
+
+# TOUCH-UP ON THE ROUTED REPAIR
+# The repaired placement, routed in full, is timed on its own extraction. Setup, hold and slew misses left by the
+# route are repaired with small margins, without touching the clock tree, and only the nets on the changed cells
+# are routed again. TOUCH_BASE is the routed database, with its extraction beside it; TOUCH_OUT the stem of the
+# views written. With TOUCH_PLAN_ONLY set the script stops before placing anything.
+set start [clock seconds]
+set base $::env(TOUCH_BASE)
+set out $::env(TOUCH_OUT)
+read_db $base
+set block [ord::get_db_block]
+
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4_ASAP7_75t_* */SDF* */ICG*}]
+unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
+
+# SETTINGS
+# Setup and hold are repaired past the SDC's uncertainty by these margins in ps.
+set setup_margin 5
+set hold_margin 5
+
+set_parasitic_layers
+read_spef -corner slow [file rootname $base].spef
+read_spef -corner fast [file rootname $base].spef
+set ::clock_tree_built 1
+read_flow_constraints
+
+set report $report_dir/[file tail $out]_touch.txt
+proc report_slack {title} {
+  global report
+  set handle [open $report a]
+  puts $handle $title
+  foreach {delay corner} {max slow max fast min fast min slow} {
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
+    puts $handle [format "%s worst slack %s %.1f ps" [expr {$delay eq "max" ? "setup" : "hold"}] $corner [get_property $path slack]]
+  }
+  close $handle
+}
+file delete $report
+report_slack "routed, before touch-up"
+
+# REPAIR
+set snapshot [eco_snapshot]
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+repair_design
+# Removing a buffer merges two nets' global routes, which this session does not have.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
+set changed [eco_changed $snapshot]
+set counts [eco_change_counts $snapshot $changed]
+report_slack "after touch-up repair, before placement (new nets without parasitics)"
+if {[info exists ::env(TOUCH_PLAN_ONLY)]} {
+  puts "touch-up plan: $counts"
+  exit
+}
+
+# PLACEMENT AND ROUTE OF THE CHANGES
+set fill_removed [eco_clear_fill $changed 3.0]
+eco_legalize $snapshot
+set changed [eco_changed $snapshot]
+set unrouted [eco_unroute $changed 0.0]
+incr unrouted [llength [eco_unroute_grid_pins]]
+global_route -end_incremental
+filler_placement [eco_fill_cells]
+check_placement -verbose
+global_connect
+eco_route $report_dir/[file tail $out]_drc.rpt
+if {![design_is_routed]} {
+  error "some nets are not routed"
+}
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  error "detailed routing ends with $violations violations, listed in $report_dir/[file tail $out]_drc.rpt"
+}
+check_antennas -report_file $report_dir/[file tail $out]_antennas.txt
+
+# CHECKS
+global_connect
+check_placement -verbose
+check_constraints
+check_macros
+check_supplies 1
+
+# VIEWS
+write_db $out.odb
+write_def $out.def
+write_verilog $out.v
+
+set handle [open $report a]
+puts $handle "cells $counts, fill cells removed $fill_removed, nets unrouted $unrouted"
+puts $handle "script time [expr {[clock seconds] - $start}] s"
+close $handle
