@@ -388,6 +388,89 @@ many markers. The repair stage was meant to route incrementally; the
 full route of the repaired placement stands in its place, for the reasons
 above.
 
+Full route of the repaired placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco THREADS=12`` (commit c6d685e): the repair took 9 min and placed
+the same 534 added cells. ``flow/eco_route.tcl`` removed the wires of
+64,652 nets and 58,174 decap and filler cells, global-routed with no
+overflow (585,474 um), refilled and routed in 2 h 56 min at 39.6 GB peak:
+22,520 markers after the first pass (44.7 min), 2,922 after the second
+(49.0 min), 1,980, 80, 17, 15, 15 and none after the eighth. The router
+did not stop. 462,475 um of wire and 684,347 vias. Passes ran slower than
+the first route's on this machine (first pass 44.7 against 22.4 min).
+
+``signoff run signoff/mesite_tlm.toml -D final=build/mesite_tlm/8_eco -j 8
+--record`` on the database that commit c6d685e's scripts built: 25 checks passed (DRC, LVS, routing,
+IR drop 1.19% and 1.76%, power 187.5 mW among them); electrical failed and
+slack and clocks stayed open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - routed block (7_route)
+     - repair's own estimate
+     - repaired, routed in full (8_eco)
+   * - core_clk spread at SS (check_skew)
+     - 128.8 ps
+     - 69.5 ps
+     - 105.1 ps (471.7 to 576.9)
+   * - core_clk spread at FF (check_skew)
+     - 90.0 ps
+     - not estimated
+     - 87.1 ps
+   * - clock-pin slew at TT
+     - 155.96 ps, 30 pins
+     - under 50 ps at SS
+     - 136.46 ps, 15 pins (u_bank3.slot_packets[63])
+   * - port register skew at SS
+     - 66.5 ps, 7 of 776
+     - not estimated
+     - 51.3 ps, 84 of 776
+   * - setup at SS
+     - -40.5 ps, 26 endpoints
+     - +0.8 ps
+     - -59.2 ps, 122 endpoints (u_hist3.result[46] to u_mgmt.slot_data[110])
+   * - hold at FF
+     - -7.2 ps, 7 endpoints
+     - +3.8 ps
+     - -32.3 ps, 192 endpoints (mgmt_out_tready to u_export's out_last)
+   * - data slew at SS
+     - 36 pins, 0.374 ns
+     - repaired
+     - 93 pins, 0.447 ns (hold buffers' outputs among them)
+   * - output capacitance
+     - within limits
+     - repaired
+     - _54419_/Y 26.6 fF against 23.0 fF
+
+The full route undid most of what the clock mending had estimated. The
+repair kept the extraction of every clock net it did not edit, but the
+full route laid all of them again. Read on the new extraction (own
+scripts, not committed):
+
+* The gated branches' means now spread from 494.9 ps (ungated registers)
+  to 563.6 ps (``u_bank0``, 531.6 ps on the first route). Bank 0's clock
+  gate, an ICGx1, drives a net of 16 fF whose far end sees 202 ps of slew
+  at SS, so the gate's stage takes 100.7 ps.
+* The sibling leaf buffers sit among the far sinks they took over, so the
+  parent net now runs round the macro column to them: ``clock_split_16``
+  for ``u_export.epoch_count[9]`` is reached 94 ps after its parent leaf
+  buffer, whose net grew to 53 fF; that register is still the latest sink
+  (576.9 ps).
+* 93 pins miss the data slew limit at SS, among the worst the output of
+  the hold buffer ``hold15032`` (0.444 ns); these were not read further.
+
+A second run of the same clock mending on this extraction, stopped before
+placement, made the spread worse in its own estimate (105.1 to 113.4 ps):
+it removed delay buffers on late branches and then could not raise the
+early ones past the late tail, which comes from the two faults above and
+not from delay chains. Mending the tree needs the leaf buffers placed by
+the parent's side of the macro column and a stronger or nearer clock gate
+for bank 0, judged on an extraction with only the changed nets routed
+again.
+
 DRC windows
 -----------
 

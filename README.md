@@ -6,7 +6,7 @@ Mesite-TLM is the statistics and link-health telemetry engine of one 64-link qua
 
 The picture shows the routed block (closure pass, stages of commit 3a3c816): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band. The placed block is in [doc/img/mesite_tlm_placed.png](doc/img/mesite_tlm_placed.png).
 
-**The design is not signed off.** The closure pass rebuilt the power grid, and the routed block now meets the static IR-drop limit (1.19% on VDD, 1.75% on VSS against 2%), with DRC, LVS and routing clean. Its sign-off run, made on the routed database before the post-route repair, still misses setup (-40.5 ps) and hold (-7.2 ps), 36 data pins' slew, and the clock: 30 clock pins read up to 156 ps of slew against 60 ps, and the core_clk skew reads 128.8 ps against 80 ps. The extraction shows why: the tree's gated branches drifted apart once routed, and leaf nets spanning a macro column detour round it. The post-route repair (`make eco`) now mends the tree on the extracted wires (its own estimate: skew 69.5 ps) and then repairs setup, hold and slew, but its route has not yet been run to the end: two runs stopped on the same router error (a pin without an access point) in the router's third pass, two and a half hours in. The open items are listed in [signoff/pending](signoff/pending) and recorded in [runs/closure.rst](runs/closure.rst). The two functional ECOs are written as patches and layout scripts with frozen-layout sign-off tables; they pass their bench and, on plan runs stopped before routing, sign-off's frozen check (64 and 104 cells added, none moved); no ECO database has been routed yet.
+**The design is not signed off.** The closure pass rebuilt the power grid, and the block meets the static IR-drop limit (1.19% on VDD, 1.76% on VSS against 2%), with DRC, LVS and routing clean. The post-route repair (`make eco`) mends the clock tree on the routed block's extraction, repairs timing, and then routes the repaired placement again in full. Its sign-off run (the final database `8_eco`, recorded in runs/signoff.csv) still misses setup (-59.2 ps), hold (-32.3 ps at FF), 93 data pins' slew and one output's capacitance, and the clock: the core_clk spread reads 105.1 ps at SS against 80 ps (128.8 ps before the repair), 15 clock pins read up to 136 ps of slew against 60 ps, and port registers 51.3 ps of skew against 44.4 ps. The full route laid every clock net again, so the repair's own estimate of the spread (69.5 ps) did not hold. A touch-up stage (`make touch`) repairs timing and slew on that extraction and routes only the changed nets; it is not yet signed off. The open items are listed in [signoff/pending](signoff/pending) and recorded in [runs/closure.rst](runs/closure.rst). The two functional ECOs are written as patches and layout scripts with frozen-layout sign-off tables; they pass their bench and early sign-off in CI and, on plan runs stopped before routing, sign-off's frozen check (64 and 104 cells added, none moved); no ECO database has been routed yet.
 
 **RTL freeze.** The RTL is frozen at commit 89e8412, the last commit that changed rtl/ or models/. The first full pass called for no RTL change: its misses lie in the power grid and in repair. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message and in runs/.
 
@@ -14,18 +14,18 @@ The picture shows the routed block (closure pass, stages of commit 3a3c816): lin
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps | WNS -40.5 ps, 26 endpoints, TNS -344.5 ps | sign-off of the routed block, closure pass (3a3c816) | open |
-| hold at FF and SS, 8 ps uncertainty | no violation | WNS -7.2 ps at FF (7 endpoints), +11.6 ps at SS | sign-off of the routed block, closure pass (3a3c816) | open |
-| shift mode setup and hold | no violation | hold -7.2 ps at FF on the same macro read path | sign-off of the routed block, closure pass (3a3c816) | open |
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps | WNS -59.2 ps, 122 endpoints, TNS -2.49 ns | sign-off of the repaired block 8_eco (c6d685e) | open |
+| hold at FF and SS, 8 ps uncertainty | no violation | WNS -32.3 ps at FF (192 endpoints), -11.2 ps at SS (4) | sign-off of the repaired block 8_eco (c6d685e) | open |
+| shift mode setup and hold | no violation | hold -32.3 ps at FF, as in func | sign-off of the repaired block 8_eco (c6d685e) | open |
 | ts_clk, asynchronous | 250 MHz | met; crossings pass (synchronizers, qualified time of day, resets) | sign-off of the routed block, closure pass (3a3c816) | met |
 | port budgets in func and shift | events 355, samples 400, pulses 485, management 445, ts 1600 ps | sdc, constrained and exceptions pass | sign-off of the routed block, closure pass (3a3c816) | met |
-| skew within core_clk | 80 ps | spread of all sinks 128.8 ps at SS, 90.0 ps at FF; port registers 66.5 ps against 44.4 ps | make check_skew and sign-off, closure pass (3a3c816) | open |
+| skew within core_clk | 80 ps | spread of all sinks 105.1 ps at SS, 87.1 ps at FF; port registers 51.3 ps against 44.4 ps | make check_skew and sign-off of 8_eco (c6d685e) | open |
 | idle standard-cell power | at most 15% of full load | 14.42% (4.03 mW idle, 27.96 mW workload, TT, own extraction) | make power_ratio on the routed block (6154037) | met |
 | SLVT share | at most 35% of cells | 1.5% (927) | make check_cells on the routed block, closure pass (3a3c816) | met |
 | outline and utilization | 2:1, starting at 46%, die at most 33,460 um2 | core 255.42 x 127.71 um, 46.6% at floorplan, 51.0% routed | make check_cells (6154037) | met |
 | pin edges, macro bands, routing layers | as specified | floorplan check passes; signals on M2 to M7 | placement (8d39838) | met |
-| static IR drop | 2% per rail | 1.19% on VDD, 1.75% on VSS, at 187 mW (estimate: typical-only macro models) | sign-off of the routed block, closure pass (3a3c816) | met |
-| DRC, LVS, routing | clean | pass; DRC 0 violations on 68 of 338 windows, and on 68 others in a second draw (--seed 1) | sign-off of the routed block, closure pass (3a3c816) | met |
+| static IR drop | 2% per rail | 1.19% on VDD, 1.76% on VSS, at 187.5 mW (estimate: typical-only macro models) | sign-off of the repaired block 8_eco (c6d685e) | met |
+| DRC, LVS, routing | clean | pass on 8_eco; DRC 0 violations on 68 of 338 windows (on 7_route also on 68 others, --seed 1) | sign-off of the repaired block 8_eco (c6d685e) | met |
 | size | about 50,000 cells, 20 macros | 51,652 synthesized, 63,321 routed | sign-off of the routed block, closure pass (3a3c816) | met |
 | throughput | 2000 events and 2000 samples per 1,000 cycles | 2000 and 2000, nothing lost | sign-off bench run workload (6154037) | met |
 
