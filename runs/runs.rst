@@ -174,6 +174,17 @@ gives that. Clocks are ideal before the clock tree.
      - n/a
      - 534 added, 44 resized
      - `closure.rst <closure.rst>`__
+   * - closure, post-route repair with the clock mended, routed in full (8_eco)
+     - c6d685e
+     - routed, 0 router markers; sign-off: slack, clocks open, electrical failed
+     - -59.2 (sign-off, SS)
+     - -2,486 (sign-off)
+     - -32.3 at FF (sign-off)
+     - 0
+     - clean (68 windows)
+     - 9,394 um2 cells
+     - 534 added, 44 resized
+     - `closure.rst <closure.rst>`__
 
 The function checks of the RTL (bench, mutants, coverage, goals) are in
 `function_checks.rst <function_checks.rst>`_.
