@@ -462,6 +462,11 @@ scripts, not committed):
 * 93 pins miss the data slew limit at SS, among the worst the output of
   the hold buffer ``hold15032`` (0.444 ns); these were not read further.
 
+On this database ``check_cells`` passed (SLVT 1.5%, 969 cells; utilization
+51.1%), ``scan_shift`` passed on all eight chains, and ``power_ratio``
+read 14.61% (3.73 mW idle, 25.49 mW workload at TT) against 15%;
+``check_skew`` failed as above.
+
 A second run of the same clock mending on this extraction, stopped before
 placement, made the spread worse in its own estimate (105.1 to 113.4 ps):
 it removed delay buffers on late branches and then could not raise the

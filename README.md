@@ -20,9 +20,9 @@ The picture shows the routed block (closure pass, stages of commit 3a3c816): lin
 | ts_clk, asynchronous | 250 MHz | met; crossings pass (synchronizers, qualified time of day, resets) | sign-off of the routed block, closure pass (3a3c816) | met |
 | port budgets in func and shift | events 355, samples 400, pulses 485, management 445, ts 1600 ps | sdc, constrained and exceptions pass | sign-off of the routed block, closure pass (3a3c816) | met |
 | skew within core_clk | 80 ps | spread of all sinks 105.1 ps at SS, 87.1 ps at FF; port registers 51.3 ps against 44.4 ps | make check_skew and sign-off of 8_eco (c6d685e) | open |
-| idle standard-cell power | at most 15% of full load | 14.42% (4.03 mW idle, 27.96 mW workload, TT, own extraction) | make power_ratio on the routed block (6154037) | met |
-| SLVT share | at most 35% of cells | 1.5% (927) | make check_cells on the routed block, closure pass (3a3c816) | met |
-| outline and utilization | 2:1, starting at 46%, die at most 33,460 um2 | core 255.42 x 127.71 um, 46.6% at floorplan, 51.0% routed | make check_cells (6154037) | met |
+| idle standard-cell power | at most 15% of full load | 14.61% (3.73 mW idle, 25.49 mW workload, TT, own extraction) | make power_ratio on 8_eco (c6d685e) | met |
+| SLVT share | at most 35% of cells | 1.5% (969) | make check_cells on 8_eco (c6d685e) | met |
+| outline and utilization | 2:1, starting at 46%, die at most 33,460 um2 | core 255.42 x 127.71 um, 46.6% at floorplan, 51.1% on 8_eco | make check_cells on 8_eco (c6d685e) | met |
 | pin edges, macro bands, routing layers | as specified | floorplan check passes; signals on M2 to M7 | placement (8d39838) | met |
 | static IR drop | 2% per rail | 1.19% on VDD, 1.76% on VSS, at 187.5 mW (estimate: typical-only macro models) | sign-off of the repaired block 8_eco (c6d685e) | met |
 | DRC, LVS, routing | clean | pass on 8_eco; DRC 0 violations on 68 of 338 windows (on 7_route also on 68 others, --seed 1) | sign-off of the repaired block 8_eco (c6d685e) | met |
