@@ -476,6 +476,23 @@ the parent's side of the macro column and a stronger or nearer clock gate
 for bank 0, judged on an extraction with only the changed nets routed
 again.
 
+Touch-up on the final extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco_touch.tcl`` (``make touch``, commit 3066fb3) repairs setup,
+hold, slew and capacitance on the final database's extraction with the
+clock tree kept, and routes only the nets on changed cells and those of
+kept wires that end on a pin on a gcell line. Stopped before placement on
+``8_eco``, it read setup +0.6 ps at SS and hold +5.0 ps at FF and +4.0 ps
+at SS in its own view (new nets without parasitics), with 368 cells added
+and 117 resized (15 slew buffers, 46 hold buffers, 123 cells resized in
+setup repair). Its route (``make touch THREADS=12``) ended its first pass
+after 38.7 min with 6,083 markers and its second after 38.8 min with
+2,465, about what the full route took, and was stopped in its third
+pass, before it could end. So on this block an
+incremental route of a few thousand nets costs about as much per pass as
+a full one; no touched-up database exists yet.
+
 DRC windows
 -----------
 
@@ -488,13 +505,15 @@ classes that stock blocks also break, which sign-off does not judge). So
 Not done in this pass
 ---------------------
 
-* The post-route repair's route with the clock mended, and so a final
-  database with its sign-off run (the first run stopped on DRT-1231, see
-  above).
+* A clock tree that keeps its balance through routing: the final
+  database's spread is 105.1 ps at SS, its clock-pin slew 136.46 ps at TT
+  and its port registers' skew 51.3 ps. The leaf buffers for far sinks
+  need a place on the parent's side of the macro columns, and bank 0's
+  clock gate a stronger cell or a shorter net, judged on an extraction
+  with only the changed nets routed again.
+* A final database that meets timing: the touch-up's route did not end.
 * ``make signoff`` from a clean checkout. The stages ran one by one from
-  the committed scripts; the repair stage and its successors did not run.
-* ``power_ratio``, ``fourstate`` and the failing cases of the own checks on
-  this layout. On it ``check_cells`` passed (SLVT 1.5%, 927 cells;
-  utilization 51.0%) and ``scan_shift`` passed on all eight chains
-  (1,562 or 1,563 flops on ``core_clk``, 71 on ``ts_clk``), run with
-  ``FINAL=build/mesite_tlm/7_route``.
+  the committed scripts. On this machine it needs two full detailed routes
+  of about three hours each, besides the touch-up's.
+* The own checks' failing cases and the four-state run were run on
+  ``8_eco`` and pass; ``check_skew`` fails as above.
