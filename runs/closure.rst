@@ -465,7 +465,9 @@ scripts, not committed):
 On this database ``check_cells`` passed (SLVT 1.5%, 969 cells; utilization
 51.1%), ``scan_shift`` passed on all eight chains, and ``power_ratio``
 read 14.61% (3.73 mW idle, 25.49 mW workload at TT) against 15%;
-``check_skew`` failed as above.
+``fourstate``, ``power_sources``, ``bench_assertions``,
+``copy_slot_proof`` and every ``test_`` failing case of ``make signoff``
+passed; ``check_skew`` failed as above.
 
 A second run of the same clock mending on this extraction, stopped before
 placement, made the spread worse in its own estimate (105.1 to 113.4 ps):
@@ -515,5 +517,3 @@ Not done in this pass
 * ``make signoff`` from a clean checkout. The stages ran one by one from
   the committed scripts. On this machine it needs two full detailed routes
   of about three hours each, besides the touch-up's.
-* The own checks' failing cases and the four-state run were run on
-  ``8_eco`` and pass; ``check_skew`` fails as above.
