@@ -185,6 +185,17 @@ gives that. Clocks are ideal before the clock tree.
      - 9,394 um2 cells
      - 534 added, 44 resized
      - `closure.rst <closure.rst>`__
+   * - ECO levels, plan runs on 8_eco
+     - d285ed7
+     - placed, not routed; frozen check passes at both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 64 (ECO 1), 541 (ECO 2) added
+     - `eco_levels.rst <eco_levels.rst>`__
 
 The function checks of the RTL (bench, mutants, coverage, goals) are in
 `function_checks.rst <function_checks.rst>`_.
