@@ -6,7 +6,7 @@ Mesite-TLM is the statistics and link-health telemetry engine of one 64-link qua
 
 The picture shows the routed block (closure pass, stages of commit 3a3c816): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band. The placed block is in [doc/img/mesite_tlm_placed.png](doc/img/mesite_tlm_placed.png).
 
-**The design is not signed off.** The closure pass rebuilt the power grid, and the block meets the static IR-drop limit (1.19% on VDD, 1.76% on VSS against 2%), with DRC, LVS and routing clean. The post-route repair (`make eco`) mends the clock tree on the routed block's extraction, repairs timing, and then routes the repaired placement again in full. Its sign-off run (the final database `8_eco`, recorded in runs/signoff.csv) still misses setup (-59.2 ps), hold (-32.3 ps at FF), 93 data pins' slew and one output's capacitance, and the clock: the core_clk spread reads 105.1 ps at SS against 80 ps (128.8 ps before the repair), 15 clock pins read up to 136 ps of slew against 60 ps, and port registers 51.3 ps of skew against 44.4 ps. The full route laid every clock net again, so the repair's own estimate of the spread (69.5 ps) did not hold. A touch-up stage (`make touch`) repairs timing and slew on that extraction (its own estimate: setup +0.6 ps, hold +5.0 ps) and routes only the changed nets; its route has not yet run to the end (two passes of 39 min each). The open items are listed in [signoff/pending](signoff/pending) and recorded in [runs/closure.rst](runs/closure.rst). The two functional ECOs are written as patches and layout scripts with frozen-layout sign-off tables; they pass their bench and early sign-off in CI and, on plan runs stopped before routing, sign-off's frozen check (64 and 104 cells added, none moved); no ECO database has been routed yet.
+**The design is not signed off.** The closure pass rebuilt the power grid, and the block meets the static IR-drop limit (1.19% on VDD, 1.76% on VSS against 2%), with DRC, LVS and routing clean. The post-route repair (`make eco`) mends the clock tree on the routed block's extraction, repairs timing, and then routes the repaired placement again in full. Its sign-off run (the final database `8_eco`, recorded in runs/signoff.csv) still misses setup (-59.2 ps), hold (-32.3 ps at FF), 93 data pins' slew and one output's capacitance, and the clock: the core_clk spread reads 105.1 ps at SS against 80 ps (128.8 ps before the repair), 15 clock pins read up to 136 ps of slew against 60 ps, and port registers 51.3 ps of skew against 44.4 ps. The full route laid every clock net again, so the repair's own estimate of the spread (69.5 ps) did not hold. A touch-up stage (`make touch`) repairs timing and slew on that extraction (its own estimate: setup +0.6 ps, hold +5.0 ps) and routes only the changed nets; its route has not yet run to the end (two passes of 39 min each). The open items are listed in [signoff/pending](signoff/pending) and recorded in [runs/closure.rst](runs/closure.rst). The two functional ECOs are written as patches and layout scripts with frozen-layout sign-off tables; they pass their bench and early sign-off in CI and, on plan runs stopped before routing on the final database, sign-off's frozen check (64 and 541 cells added, none moved; ECO 2's hold repair also takes on the base's hold misses, runs/eco_levels.rst); no ECO database has been routed yet.
 
 **RTL freeze.** The RTL is frozen at commit 89e8412, the last commit that changed rtl/ or models/. The first full pass called for no RTL change: its misses lie in the power grid and in repair. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message and in runs/.
 
