@@ -156,7 +156,7 @@ $(BUILD_DIR)/8_eco.def $(BUILD_DIR)/8_eco.v: $(BUILD_DIR)/8_eco.odb
 touch: $(BUILD_DIR)/9_touch.odb
 
 $(BUILD_DIR)/touch.sum: FORCE
-	$(call stamp,flow/eco_touch.tcl flow/eco_edit.tcl flow/eco_pins.tcl $(OPENROAD_SCRIPTS))
+	$(call stamp,flow/eco_touch.tcl flow/eco_edit.tcl flow/eco_pins.tcl flow/eco_clock.tcl $(OPENROAD_SCRIPTS))
 
 $(BUILD_DIR)/9_touch.odb: $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.spef $(BUILD_DIR)/touch.sum
 	TOUCH_BASE=$(BUILD_DIR)/8_eco.odb TOUCH_OUT=$(BUILD_DIR)/9_touch $(TIMED) openroad -no_splash -exit flow/eco_touch.tcl \

@@ -1,11 +1,12 @@
 source [file dirname [info script]]/openroad.tcl
 source [file dirname [info script]]/eco_edit.tcl
 source [file dirname [info script]]/eco_pins.tcl
+source [file dirname [info script]]/eco_clock.tcl
 
 # TOUCH-UP ON THE ROUTED REPAIR
 # The repaired placement, routed in full, is timed on its own extraction. Setup, hold and slew misses left by the
-# route are repaired with small margins, without touching the clock tree, and only the nets on the changed cells
-# are routed again. TOUCH_BASE is the routed database, with its extraction beside it; TOUCH_OUT the stem of the
+# route are repaired with small margins, and only the nets on the changed cells are routed again. The clock tree
+# keeps its cells and nets; a leaf buffer whose clock pins are over the slew target moves among its pins. TOUCH_BASE is the routed database, with its extraction beside it; TOUCH_OUT the stem of the
 # views written. With TOUCH_PLAN_ONLY set the script stops before placing anything.
 set start [clock seconds]
 set base $::env(TOUCH_BASE)
@@ -16,9 +17,15 @@ set block [ord::get_db_block]
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4_ASAP7_75t_* */SDF* */ICG*}]
 
 # SETTINGS
-# Setup and hold are repaired past the SDC's uncertainty by these margins in ps.
-set setup_margin 5
+# Setup and hold are repaired past the SDC's uncertainty by these margins in ps. The hold repair keeps the setup
+# margin: without it, the first corrected plan on 8_eco ended its setup repair at +5.3 ps and its hold buffers
+# took the worst path back to 0.0 ps, leaving nothing for the route.
+set setup_margin 15
 set hold_margin 5
+# A leaf buffer moves when one of its clock pins is over this slew at the slow corner, the limit at the typical
+# corner. On 8_eco's extraction a target of 50 ps moved six leaf buffers, the registers of the moved leaves came
+# to the front of the tree (core_clk spread 105.1 to 112.6 ps) and hold at the slow corner fell to -46 ps.
+set clock_slew_target 60.0
 # Slew is repaired this many percent under the limit: the repair judges a net by its driver, and the wire's
 # resistance raised the far pins of a BUFx2's net from 248 to 373 ps on the first touched-up route. Stopped before
 # placement on 8_eco, margins of 0, 20 and 30% left 17, 2 and 0 pins over the limit.
@@ -48,17 +55,87 @@ proc report_slack {title} {
 file delete $report
 report_slack "routed, before touch-up"
 
-# REPAIR
+# CLOCK LEAVES
+# A leaf buffer that stands away from its registers drives a long leaf net, which the global router lays on the
+# signal layers (its clock layer range holds only for the nets above the leaves): on 9_touch's first version, 14
+# clock pins of one leaf read 137 ps at the typical corner behind a BUFx12 on the other side of a packet macro.
+# Such a buffer moves to the centre of its pins, so that the long wire is the parent net's, on the clock layers,
+# and its level in the tree is unchanged. Both nets are estimated from the placement until the route.
+proc touch_center_slow_leaves {slew_target} {
+  set block [ord::get_db_block]
+  set moved {}
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set slow 0
+    set worst 0.0
+    set sx 0
+    set sy 0
+    set n 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      lassign [$term getAvgXY] found x y
+      incr sx $x
+      incr sy $y
+      incr n
+      if {![eco_is_register [$term getInst]]} continue
+      set slew [get_property [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] slew_max]
+      if {$slew > $slew_target} {
+        incr slow
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {!$slow} continue
+    set master [$buffer getMaster]
+    set x [expr {$sx / $n - [$master getWidth] / 2}]
+    set y [expr {$sy / $n - [$master getHeight] / 2}]
+    lassign [$buffer getLocation] x0 y0
+    puts [format "clock leaf %s: %d pins over %.1f ps (worst %.1f ps), %s moved %.1f um" [$net getName] $slow \
+      $slew_target $worst [$buffer getName] [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]]]
+    set parent [[$buffer findITerm A] getNet]
+    eco_unroute_net $net
+    eco_unroute_net $parent
+    $buffer setLocation $x $y
+    lappend moved $buffer
+    lappend nets [$net getName] [$parent getName]
+  }
+  return [list [llength $moved] [lsort -unique $nets]]
+}
 set snapshot [eco_snapshot]
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
+lassign [touch_center_slow_leaves $clock_slew_target] moved_leaves leaf_nets
+if {$moved_leaves} {
+  set kept_spef $build_dir/[file tail $out]_kept.spef
+  if {[eco_spef_without [file rootname $base].spef $kept_spef $leaf_nets] != [llength $leaf_nets]} {
+    error "the extraction lacks some of the nets [join $leaf_nets {, }]"
+  }
+  estimate_parasitics -placement
+  # Coupling capacitors to the nets left out warn once each.
+  suppress_message STA 1650
+  read_spef -corner slow $kept_spef
+  read_spef -corner fast $kept_spef
+  unsuppress_message STA 1650
+  file delete $kept_spef
+  read_flow_constraints
+}
+set handle [open $report a]
+puts $handle "clock: $moved_leaves leaf buffers moved; core_clk arrival at the slow corner in ps: [eco_clock_spread]"
+close $handle
+report_slack "after the clock leaves, before repair"
+
+# REPAIR
 repair_design -slew_margin $slew_margin
 # Removing a buffer merges two nets' global routes, which this session does not have. A pin swap or a clone moves
 # a net to a pin that the extraction's network does not name, so neither is used.
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 # Hold buffers serve the hold repair only: as wire repeaters in the slew repair their own output slew was 351 ps.
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set changed [eco_changed $snapshot]
 set counts [eco_change_counts $snapshot $changed]
 report_slack "after touch-up repair, before placement (changed nets estimated from the placement)"
@@ -71,6 +148,13 @@ set slews [utl::redirectStringEnd]
 set handle [open $report a]
 puts $handle [string trim $annotation]
 puts $handle "pins over the slew limit: [regexp -all {\(VIOLATED\)} $slews]"
+set over 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > $clock_slew_target} {
+    incr over
+  }
+}
+puts $handle "register clock pins over $clock_slew_target ps: $over"
 close $handle
 if {[info exists ::env(TOUCH_PLAN_ONLY)]} {
   puts "touch-up plan: $counts"
