@@ -2,6 +2,7 @@ source flow/openroad.tcl
 source flow/eco_edit.tcl
 source flow/eco_transplant.tcl
 source flow/eco_pins.tcl
+source flow/eco_clock.tcl
 
 set start [clock seconds]
 read_db $::env(ECO_BASE)
@@ -22,8 +23,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 
 # PARASITICS
 # The base's extraction comes from the final stage's script, run in a session of its own, because extracting here
-# leaves the router violations to clear on untouched nets. Nets that the edit adds carry no extracted parasitics.
-# ECO_SPEF names another extraction, for a base that is an unrouted plan.
+# leaves the router violations to clear on untouched nets. After the transplant the nets it changed are estimated
+# from the placement (eco_estimate_changed_nets). ECO_SPEF names another extraction, for a base that is an
+# unrouted plan.
 set_parasitic_layers
 set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "[file rootname $::env(ECO_BASE)].spef"}]
 read_spef -corner slow $spef
@@ -44,6 +46,8 @@ if {[llength $mismatches]} {
 }
 
 # TIMING OF THE NEW LOGIC
+set estimated [eco_estimate_changed_nets $spef $build_dir/8_eco_kept.spef]
+puts "parasitics: $estimated"
 set repaired [eco_repair_new_logic $setup_margin $hold_margin]
 eco_name_repair_cells $snapshot eco1
 
@@ -73,6 +77,7 @@ if {[info exists ::env(ECO_PLAN_ONLY)]} {
   set handle [open $report_dir/8_eco_plan.txt w]
   puts $handle "base [file normalize $::env(ECO_BASE)], extraction [file normalize $spef], netlist [file normalize $netlist]"
   puts $handle "transplant $summary"
+  puts $handle "parasitics $estimated"
   puts $handle "repair $repaired"
   puts $handle "cells $cells, fill cells removed $fill_removed, nets unrouted $unrouted"
   puts $handle "script time [expr {[clock seconds] - $start}] s"

@@ -1220,10 +1220,40 @@ proc eco_new_insts {} {
   return [lmap inst $::eco::new_insts {expr {[catch {$inst getName}] ? [continue] : $inst}}]
 }
 
+# PARASITICS OF THE CHANGED NETS
+# Nets on the new cells and nets whose pins the edit changed are estimated from the placement; every other net keeps
+# the base's extraction. Read as it stands, the extraction would leave the new nets without wire and the changed
+# ones without resistance to the pins it does not name, as it did to 39 nets in the first touch-up's repair.
+proc eco_changed_nets {} {
+  set names [dict keys $::eco::touched_nets]
+  foreach inst [eco_new_insts] {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+proc eco_estimate_changed_nets {spef kept_spef} {
+  set names [eco_changed_nets]
+  set dropped [eco_spef_without $spef $kept_spef $names]
+  estimate_parasitics -placement
+  # Coupling capacitors to the nets left out warn once each.
+  suppress_message STA 1650
+  read_spef -corner slow $kept_spef
+  read_spef -corner fast $kept_spef
+  unsuppress_message STA 1650
+  file delete $kept_spef
+  read_flow_constraints
+  return [list estimated [llength $names] of_them_extracted $dropped]
+}
+
 # TIMING OF THE NEW LOGIC
-# Paths through the new cells are checked at the slow corner for setup and the fast corner for hold. Repair runs
-# only when one of them misses its margin, because it would also act on the base's own paths.
-proc eco_new_logic_slack {} {
+# Paths through the new cells are checked at the slow corner for setup and at both corners for hold.
+proc eco_new_logic_nets {} {
   set through {}
   foreach inst [eco_new_insts] {
     foreach term [$inst getITerms] {
@@ -1232,16 +1262,48 @@ proc eco_new_logic_slack {} {
       }
     }
   }
+  return $through
+}
+
+proc eco_new_logic_slack {} {
+  set through [eco_new_logic_nets]
   if {![llength $through]} {
-    return {setup {} hold {}}
+    return {setup {} hold {} hold_slow {}}
   }
   set through [get_nets $through]
   set result {}
-  foreach {check delay corner} {setup max slow hold min fast} {
+  foreach {check delay corner} {setup max slow hold min fast hold_slow min slow} {
     set path [lindex [find_timing_paths -through $through -path_delay $delay -corner $corner -sort_by_slack] 0]
     dict set result $check [expr {$path eq "" ? "" : [get_property $path slack]}]
   }
   return $result
+}
+
+# Hold is mended only at the endpoints that paths through the new cells reach, one endpoint at a time, with the
+# resizer's own hold buffers and their setup check. Its whole-design hold repair would act on every endpoint under
+# the margin: on the first touched-up base, ECO 2's plan repaired 132 endpoints with 141 buffers, mostly the base's
+# own paths, for one new path at -42 ps.
+proc eco_repair_new_hold {setup_margin hold_margin} {
+  set through [get_nets [eco_new_logic_nets]]
+  set mended {}
+  for {set round 1} {$round <= 4} {incr round} {
+    set ends {}
+    foreach corner {fast slow} {
+      foreach path [find_timing_paths -through $through -path_delay min -corner $corner -slack_max $hold_margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin direction] eq "input"} {
+          dict set ends [get_full_name $pin] $pin
+        }
+      }
+    }
+    if {![dict size $ends]} break
+    dict for {name pin} $ends {
+      rsz::repair_hold_pin $pin [sta::time_ui_sta $setup_margin] [sta::time_ui_sta $hold_margin] 0 20 1
+      dict set mended $name 1
+    }
+  }
+  return [dict size $mended]
 }
 
 proc eco_repair_new_logic {setup_margin hold_margin} {
@@ -1249,13 +1311,13 @@ proc eco_repair_new_logic {setup_margin hold_margin} {
   set repairs {}
   set setup [dict get $before setup]
   if {$setup ne "" && $setup < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
     lappend repairs setup
   }
-  set hold [dict get $before hold]
-  if {$hold ne "" && $hold < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin
-    lappend repairs hold
+  set hold [tcl::mathfunc::min {*}[lmap key {hold hold_slow} {
+    expr {[dict get $before $key] eq "" ? 1e9 : [dict get $before $key]}}]]
+  if {$hold < $hold_margin} {
+    lappend repairs "hold at [eco_repair_new_hold $setup_margin $hold_margin] endpoints"
   }
   set after [eco_new_logic_slack]
   puts "new logic slack before repair $before, after $after, repaired [expr {[llength $repairs] ? $repairs : {nothing}}]"

@@ -4,7 +4,7 @@
 # which the final stage's script makes in a session of its own. The report holds the cells added, moved and
 # removed and the script's time.
 ECO_ROOT ?= build
-ECO_LAYOUT_SCRIPTS := flow/eco_transplant.tcl flow/eco_edit.tcl flow/eco_pins.tcl $(OPENROAD_SCRIPTS)
+ECO_LAYOUT_SCRIPTS := flow/eco_transplant.tcl flow/eco_edit.tcl flow/eco_pins.tcl flow/eco_clock.tcl $(OPENROAD_SCRIPTS)
 ECO1_DIR := $(ECO_ROOT)/mesite_tlm_eco1
 ECO2_DIR := $(ECO_ROOT)/mesite_tlm_eco2
 
