@@ -588,6 +588,113 @@ estimate reads clock nets early, as the repair's estimate of 69.5 ps did
 before the full route; judging clock edits needs the changed clock nets
 routed and extracted, not estimated.
 
+Second touch-up
+~~~~~~~~~~~~~~~
+
+Two more changes went into ``flow/eco_touch.tcl`` (commit 0d28569), judged
+in plan runs on ``8_eco`` (``TOUCH_PLAN_ONLY``, 4 threads, own build
+folder) before the route:
+
+* The hold repair keeps the setup margin (``-setup_margin`` on the hold
+  repair as well), and the margin is 15 ps. The plan's setup repair ends at
+  +15.1 ps and the hold repair (21 buffers) leaves it there; before, the hold
+  buffers took +5.3 ps back to 0.0 ps.
+* A leaf buffer with a register clock pin over 60 ps at SS on the extraction
+  moves to the centre of its pins, so that the long wire is its input net's,
+  which the global router keeps on the clock layers, and its level in the
+  tree is unchanged. Three leaf buffers move: ``clknet_2_1__leaf__48594_``'s
+  BUFx12 by 20.4 um (14 pins, worst 138.7 ps), ``clknet_2_1__leaf__48595_``'s
+  by 24.2 um (4 pins, 63.6 ps) and ``clknet_leaf_39_u_bank1.gclk_regs``'s by
+  5.4 um (1 pin, 73.4 ps). With a target of 50 ps six moved, the moved
+  registers became the tree's early end (spread 105.1 to 112.6 ps); at 60 ps
+  the spread stays 105.1 ps in the plan's view.
+
+The plan: 502 cells added, 118 resized, 3 moved; setup +15.1 ps at SS, hold
++5.0 ps at FF and +3.7 ps at SS, no driver partly annotated, no data pin
+over the slew limit, 3 register clock pins over 60 ps at SS on the placement
+estimate. ``make touch THREADS=12`` then ran it to the end:
+
+it took 9,625 s and 41.1 GB. The detailed route took 2 h 28 min, in
+passes of 40.3, 48.1, 34.9 and 23.7 min (7,703, 2,556, 2,453 and 23
+markers) and a last one of 1.0 min to 0 markers; 34,290 fill cells were
+removed around the changes and the wires of 1,356 nets. ``make final`` and
+``make gds`` then made its extraction, report and GDS. The sign-off run on
+it (recorded in ``runs/signoff.csv``) ended SIGNOFF OPEN with 26 checks
+passing and slack and clocks open; a trial run before it, in a folder of
+its own, had shown the pending row for data slew stale. Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first ``9_touch`` (sign-off)
+     - plan's own view
+     - second ``9_touch`` (sign-off)
+   * - setup at SS
+     - -60.8 ps, 21 endpoints, -0.335 ns
+     - +15.1 ps
+     - -41.4 ps, 38 endpoints, -0.386 ns (u_mgmt.address[6] to
+       u_mgmt.slot_data[116])
+   * - hold at FF and SS
+     - met (+4.0 and +3.9 ps)
+     - +5.0 ps at FF, +3.7 ps at SS
+     - -2.6 ps at FF on 3 endpoints (u_bank1.read_bytes[6], [5], [3]),
+       4.7 ps in all; met at SS (flow: +4.8 ps)
+   * - data slew at SS
+     - 24 pins, worst 0.373 ns
+     - no pin over
+     - met
+   * - clock-pin slew at TT
+     - 136.86 ps at 15 pins
+     - 3 register clock pins over 60 ps at SS (estimate)
+     - 66.9 ps at 1 pin (u_bank1.result_bytes[11])
+   * - port registers' skew
+     - 53.7 ps SS, 48.8 ps TT, 44.8 ps FF
+     - not measured
+     - 48.9 ps SS, 44.6 ps TT, met at FF (limit 44.4 ps)
+   * - core_clk spread (``make check_skew``)
+     - 105.4 ps SS, 87.0 ps FF
+     - 105.1 ps SS
+     - 101.4 ps SS, 84.1 ps FF
+
+Data slew now meets its limit and 14 of the 15 slow clock pins are gone;
+the leaf buffer of ``u_bank1.result_bytes[11]`` moved 5.4 um and its pin
+went from 64.8 to 66.9 ps. Setup improved by 19 ps but still misses, and
+hold at FF, met before, now misses. Both misses come from nets that the
+touch-up estimated from the placement although the route makes them much
+longer, read with a timing session on ``9_touch`` and its extraction and
+with the plan run repeated on ``8_eco`` (own scripts, not committed):
+
+* Setup. The plan's worst path to ``u_mgmt.slot_data[116]`` ran through
+  ``place4827`` and ``_52770_/A1`` and arrived at 1263.5 ps; the routed
+  worst path to it runs through ``place4830`` (BUFx24, 59 loads, 69.0 fF)
+  and ``_52769_`` and arrives at 1413.5 ps. On both, ``_52777_`` (resized
+  by the touch-up from AO32x1 to AO32x2) drives ``_21374_``, whose pins lie
+  41 um apart (Manhattan) but whose routed wire is 127.7 um on ``8_eco``
+  and 127.0 um on ``9_touch``: the plan's estimate gave it 8.3 fF, the
+  extraction 24.5 fF, with 48.9 ps of wire delay and the slew at
+  ``_52778_/C`` raised from 210 to 248 ps. The placement estimate replaces
+  the extraction of every net on a resized cell, although a resize keeps
+  the pins' names and the extraction stays valid; so each resize on a net
+  that the route detours hides the detour.
+* Hold. ``clkbuf_leaf_39_u_bank1.gclk_regs``, one of the moved leaf
+  buffers, shares its input net ``clknet_2_0_0_u_bank1.gclk_regs`` with
+  ``clkbuf_leaf_0_u_bank1.gclk_regs``, whose registers are the three
+  endpoints. The plan estimated that net at 11.8 fF with no wire delay to
+  ``clkbuf_leaf_0``'s input (hold +33.9 ps on ``read_bytes[6]``); routed
+  again, it has 37.4 fF and 23.1 ps of wire delay at FF, so those registers'
+  clock arrives later than the hold repair saw.
+
+A plan run with global-route estimates instead of placement estimates
+(``estimate_parasitics -global_routing`` after the incremental global
+route starts, the extraction read over it) stopped in the slew repair's
+legalization (DPL-0036), because the fill cells still occupy the rows at
+that point. Either such a run removes the fill before its repair, or the
+touch-up reads the extraction again, after each repair step, for the nets
+whose pins did not change (those of cells only resized), so that the
+extraction and not an estimate times them; and clock nets are not changed
+on an estimate at all.
+
 Why the clock leaves stay slow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -672,22 +779,23 @@ Not done in this pass
 ---------------------
 
 * A clock tree that keeps its balance through routing: the final
-  database's spread is 105.4 ps at SS, its clock-pin slew 136.86 ps at TT
-  and its port registers' skew 53.7 ps at SS. The causes are traced above
-  (leaf nets on M2 and M3, one leaf across a macro, three split buffers
+  database's spread is 101.4 ps at SS and 84.1 ps at FF, one clock pin
+  reads 66.9 ps at TT and the port registers' skew is 48.9 ps at SS. The
+  causes are traced above (leaf nets on M2 and M3, three split buffers
   behind a long net, bank 0's gate); the edits need to be judged on routed
-  and extracted clock nets, since the placement estimate reads them early.
-* A final database that meets timing: ``9_touch`` misses setup by 60.8 ps at
-  SS on 21 endpoints and has 24 data pins over the slew limit. The touch-up
-  now times on complete parasitics and repairs slew with a margin (0.0 ps
-  setup and no slew pin over in its plan) but has not been routed in that
-  form, and it needs setup margin: the hold buffers on the worst path delay
-  all six branches behind them, though only the histogram RAM's data pin
-  needs them.
+  and extracted clock nets, or at least on global routes, since the
+  placement estimate reads clock nets early.
+* A final database that meets timing: ``9_touch`` misses setup by 41.4 ps
+  at SS on 38 endpoints and hold by 2.6 ps at FF on 3. The touch-up needs
+  the extraction, not a placement estimate, on nets whose pins it did not
+  change, and global-route estimates with the fill removed for the nets it
+  did change (Second touch-up above).
 * ``make signoff`` from a clean checkout. The stages ran one by one from
   the committed scripts. The chain holds three detailed routes: the route
   stage's (2.1 h on the machine that ran it), the repair's full route
-  (2.9 h for its stage here) and the touch-up's (2.75 h here), so that a
-  clean run with sign-off does not finish within eight hours. Now that
-  kept wires ending on pins on gcell lines are removed first, the repair
-  could route incrementally, as the touch-up does, and one route would go.
+  (2.9 h for its stage here) and the touch-up's (2.7 h here), so that a
+  clean run with sign-off does not finish within eight hours. An
+  incremental route of about a thousand nets costs here as much as a full
+  one, so one route goes only if one stage goes: the repair and the
+  touch-up would become one stage, repairing on the first route's
+  extraction with the timing views above and routing once.

@@ -65,6 +65,22 @@ frozen check on their databases. No ECO database has been routed.
      - 385
      - 173 s
      - pass (``signoff run --only frozen``, start on ECO 1's plan)
+   * - second touched-up final database (9_touch, scripts of 0d28569; ECO scripts of 2b31c0d)
+     - ECO 1
+     - 64
+     - 0
+     - 0
+     - 194
+     - 309 s
+     - pass (``signoff run --only frozen``)
+   * - second touched-up final database (9_touch, scripts of 0d28569; ECO scripts of 2b31c0d)
+     - ECO 2
+     - 51 (48 new cells, 3 hold buffers)
+     - 10
+     - 0
+     - 130
+     - 286 s
+     - pass (``signoff run --only frozen``, start on ECO 1's plan)
 
 On ``8_eco`` the second level's hold repair runs because paths through its
 new logic miss hold (-42.4 ps before, +21.8 ps after), and the resizer then
@@ -83,3 +99,20 @@ margin, and ``repair_timing`` found 132 endpoints under it, far more than
 the level's new logic can reach, so base paths between +4.0 and +8 ps are
 taken too. The level adds 189 cells
 and moves none, within its goal of 200, with 11 to spare.
+
+Two changes to the ECO scripts came before the plans on the second
+``9_touch``:
+
+* After the transplant, the nets on the new cells and the nets whose pins
+  the transplant changed are estimated from the placement and every other
+  net keeps the base's extraction (``eco_estimate_changed_nets``). Before,
+  the new nets had no wire at all and the changed ones kept extractions that
+  did not name their new pins. ECO 1's plan estimates 131 nets (67 of them
+  were extracted) and ECO 2's 127 (79).
+* Hold is mended only at the endpoints that paths through the new cells
+  reach, endpoint by endpoint with the resizer's own hold buffers and setup
+  check (``eco_repair_new_hold``), and read at FF and at SS. ECO 2's new
+  paths read -41.9 ps at FF and -57.6 ps at SS before and +16.5 and +30.4
+  ps after, with 3 buffers at 6 endpoints, where the whole-design repair had
+  added 141. ECO 1's new paths need nothing (setup +91.6 ps, hold +15.3 ps
+  at FF and +70.7 ps at SS).

@@ -196,7 +196,7 @@ gives that. Clocks are ideal before the clock tree.
      - n/a
      - 64 (ECO 1), 541 (ECO 2) added
      - `eco_levels.rst <eco_levels.rst>`__
-   * - closure, touch-up of 8_eco with the clock tree kept (9_touch, final)
+   * - closure, touch-up of 8_eco with the clock tree kept (first 9_touch)
      - 59823d4
      - routed, 0 router markers; sign-off OPEN: slack, clocks, electrical
      - -60.8 (sign-off, SS), 21 endpoints
@@ -217,6 +217,28 @@ gives that. Clocks are ideal before the clock tree.
      - n/a
      - n/a
      - 64 (ECO 1), 189 (ECO 2) added
+     - `eco_levels.rst <eco_levels.rst>`__
+   * - closure, second touch-up of 8_eco: setup margin kept through hold repair, three clock leaf buffers moved (9_touch, final)
+     - 0d28569
+     - routed, 0 router markers; sign-off OPEN: slack, clocks
+     - -41.4 (sign-off, SS), 38 endpoints
+     - -386 (sign-off)
+     - -2.6 at FF, 3 endpoints (sign-off)
+     - n/a
+     - clean (68 windows)
+     - 9,455 um2 cells
+     - 502 added, 118 resized, 3 moved
+     - `closure.rst <closure.rst>`__
+   * - ECO levels, plan runs on the second 9_touch
+     - 2b31c0d
+     - placed, not routed; frozen check passes at both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 64 (ECO 1), 51 (ECO 2) added
      - `eco_levels.rst <eco_levels.rst>`__
 
 The function checks of the RTL (bench, mutants, coverage, goals) are in
