@@ -695,6 +695,18 @@ whose pins did not change (those of cells only resized), so that the
 extraction and not an estimate times them; and clock nets are not changed
 on an estimate at all.
 
+The second way was tried in a plan run on ``8_eco`` (own script, not
+committed): after each setup repair step, every net whose pins the repair
+had not changed is read again from the extraction and only the others keep
+the placement estimate. Read so, the first setup repair's +15.1 ps becomes
+-44.9 ps, close to the routed -41.4 ps, which confirms the cause. The
+next two setup passes, each followed by the same reading, reached -33.8
+and -15.8 ps; after a fourth pass and the hold repair the same reading gave
+setup -18.0 ps and hold -14.8 ps at FF, where the hold repair's own view
+had +5.0 ps; 507 cells added and 137 resized. So the resizer, judging each resize on estimated nets, does not
+converge this way in a few passes, and the hold figure after the reading is
+not yet understood. Not routed.
+
 Why the clock leaves stay slow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
