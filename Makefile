@@ -2,8 +2,8 @@ DESIGN := mesite_tlm
 THREADS ?= 4
 BUILD_DIR ?= build/$(DESIGN)
 # The final database, its DEF, GDS, netlist and extracted parasitics share this stem: the routed database after
-# the post-route repair and its touch-up.
-FINAL ?= $(BUILD_DIR)/9_touch
+# the post-route repair, its touch-up and the threshold-voltage swaps.
+FINAL ?= $(BUILD_DIR)/10_vt
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -151,7 +151,7 @@ $(BUILD_DIR)/8_eco.def $(BUILD_DIR)/8_eco.v: $(BUILD_DIR)/8_eco.odb
 
 # TOUCH-UP
 # Setup, hold and slew left by the full route of the repair are repaired on its extraction, with the clock tree
-# kept, and only the changed nets routed again. Its database is the final one.
+# kept, and only the changed nets routed again.
 .PHONY: touch
 touch: $(BUILD_DIR)/9_touch.odb
 
@@ -165,6 +165,31 @@ $(BUILD_DIR)/9_touch.odb: $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.spef $(BUILD
 
 $(BUILD_DIR)/9_touch.def $(BUILD_DIR)/9_touch.v: $(BUILD_DIR)/9_touch.odb
 	test -s $@
+
+# THRESHOLD-VOLTAGE SWAPS
+# The touched-up route is kept: cells change only their threshold-voltage flavour, whose layout is the same on
+# every routing and cut layer, to balance the clock tree and mend setup and hold on the touch-up's extraction.
+.PHONY: vt
+vt: $(BUILD_DIR)/10_vt.odb
+
+$(BUILD_DIR)/vt.sum: FORCE
+	$(call stamp,flow/eco_vt.tcl $(OPENROAD_SCRIPTS))
+
+$(BUILD_DIR)/10_vt.odb: $(BUILD_DIR)/9_touch.odb $(BUILD_DIR)/9_touch.spef $(BUILD_DIR)/vt.sum
+	VT_BASE=$(BUILD_DIR)/9_touch VT_OUT=$(BUILD_DIR)/10_vt $(TIMED) openroad -no_splash -exit flow/eco_vt.tcl \
+	  > $(BUILD_DIR)/logs/10_vt.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/10_vt.log; exit 1)
+	tail -1 $(BUILD_DIR)/logs/10_vt.log
+
+$(BUILD_DIR)/10_vt.def $(BUILD_DIR)/10_vt.v: $(BUILD_DIR)/10_vt.odb
+	test -s $@
+
+# The touch-up's extraction, which the swaps read.
+ifneq ($(FINAL),$(BUILD_DIR)/9_touch)
+$(BUILD_DIR)/9_touch.spef: $(BUILD_DIR)/9_touch.odb $(BUILD_DIR)/final.sum
+	FINAL=$(BUILD_DIR)/9_touch $(TIMED) openroad -no_splash -exit flow/final.tcl > $(BUILD_DIR)/logs/9_touch_final.log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/logs/9_touch_final.log; exit 1)
+	tail -1 $(BUILD_DIR)/logs/9_touch_final.log
+endif
 
 # The full route's extraction, which the touch-up reads.
 ifneq ($(FINAL),$(BUILD_DIR)/8_eco)

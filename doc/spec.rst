@@ -821,6 +821,17 @@ around them keep the limit. The tree is balanced in three steps:
   then gets a buffer of its own beside a leaf buffer of its gate's register
   tree, driven from the same net, on the leaf within 30 um whose registers
   arrive nearest the ungated mean.
+* On the routed and extracted tree, cells change only their threshold
+  voltage, which keeps every wire. A clock net whose register or macro pins
+  exceed 62 ps at the slow corner, or a net inside the tree over 130 ps,
+  gets a faster driver. Then, one cell at a time, a tree cell whose whole
+  subtree lies at the late end becomes faster, or one whose subtree lies at
+  the early end slower, while that lowers the excess over two targets at
+  both corners: a spread of 72 ps over all sinks, and 40 ps between each
+  port register and the registers' mean arrival (the port budgets allow
+  44.4 ps). The ungated tree's delay chain at the root gives the early end
+  its room, and the clock gates and delay buffers of the late branches the
+  late end's.
 
 Idle power
 ----------
