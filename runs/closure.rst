@@ -787,6 +787,101 @@ other windows and passed too (0 violations; 394,575 markers in the 19 rule
 classes that stock blocks also break, which sign-off does not judge). So
 136 of the 338 windows have been checked; the rest have not.
 
+Threshold-voltage swaps on the route
+------------------------------------
+
+The kit's three flavours of each cell (RVT, LVT, SLVT) share one layout on
+every routing and cut layer; their LEFs differ only in the implant layers.
+A cell that changes flavour keeps its place, its pins and its wires, so a
+change of flavour needs no route and leaves every net's extraction valid.
+One swap on ``9_touch`` showed the reach: ``_52777_`` (AO32x2, RVT) to SLVT
+moved the worst setup path from -41.4 to +29.5 ps, and the net ``_21374_``
+kept its extracted 23.46 fF (own probe script, not committed).
+
+``flow/eco_vt.tcl`` (``make vt``) makes that a stage on the routed
+database, timed on its own extraction with the flow's constraints. It
+first checks that both flavours of a cell have the same pin and
+obstruction shapes outside the implant layers, and then:
+
+* gives a faster driver to each clock net whose register or SRAM clock pins
+  exceed 62 ps at SS, and to each net inside the tree over 130 ps (the
+  clock gates of banks 0 and 3 drove 211 and 187 ps);
+* balances the tree one cell at a time: a tree cell whose whole subtree
+  lies at the late end becomes one step faster, one at the early end one
+  step slower, and the first change, from the root down, that lowers the
+  excess over a 72 ps spread and a 40 ps port-register offset at SS and FF
+  stays;
+* mends setup at SS to +8 ps by making the slowest cell of the worst path
+  faster, and hold at FF and SS to +4 ps by making a path's cells slower
+  while setup through the cell stays over 8 ps (2 ps where no cell fits,
+  and any setup for a register whose QN drives the endpoint directly, a
+  scan hop, after which setup is mended again).
+
+Three plan runs on ``9_touch`` (``VT_PLAN_ONLY``, own build folders) set
+the details. With a slew step at 70 ps over every clock net, buffers inside
+the ungated tree were made faster and its early end came earlier (465.7
+ps). Counting only sink pins at 62 ps left bank 0's gate at 211 ps and the
+tree stopped at a 79.7 ps spread, since a 20 ps guard kept the gate from
+being a candidate; the guard is now 5 ps and the tree's inner nets have
+their own 130 ps step. The first runs left two scan hops from the export
+unit into bank 3 (QN straight to SI) 7.2 ps under hold at SS, because the
+path's only cell, the launching register, was not offered; a timer name
+with brackets (``u_export.issue_count[9]``) also did not match the
+database's escaped name.
+
+``make vt THREADS=4`` on ``9_touch`` then wrote ``10_vt`` in 477 s (2.2 GB):
+19 leaf and 12 tree swaps, 47 setup swaps, 9 hold swaps, 86 cells changed
+(30 clock-tree cells LVT to SLVT and one LVT to RVT; among the data cells
+35 LVT to SLVT, 10 RVT to LVT, 8 LVT to RVT). The tree's steps in order:
+``clkbuf_leaf_10_core_clk``, the export gate and its three delay buffers,
+four delay buffers and a register-tree buffer on the export and bank
+branches to SLVT, and the ungated tree's first delay buffer
+``delaybuf_101_core_clk`` to RVT. ``make final`` and ``make gds`` made its
+extraction and GDS. A sign-off run on it (``try11``, own folder, not
+recorded) and the project's own checks gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``9_touch`` (recorded sign-off)
+     - ``10_vt`` (trial sign-off, own checks)
+   * - setup at SS
+     - -41.4 ps, 38 endpoints
+     - +8.0 ps (the flow's final report: +8.0 ps)
+   * - hold at FF, SS, TT
+     - -2.6 ps, +7.1 ps, n/a
+     - +5.1 ps, +6.4 ps, +8.9 ps
+   * - shift mode
+     - setup +4.54 ns, hold -2.6 ps at FF
+     - setup +4.56 ns, hold +5.1 ps at FF
+   * - port registers' offset from the mean
+     - 48.9 ps SS, 44.6 ps TT (limit 44.4 ps)
+     - 39.5 ps SS, 32.1 ps TT, 35.1 ps FF
+   * - core_clk spread (``make check_skew``)
+     - 101.4 ps SS, 84.1 ps FF
+     - 76.7 ps SS, 65.4 ps FF (limit 80 ps)
+   * - clock-pin slew at TT
+     - 66.9 ps at 1 pin
+     - 65.1 ps at the same pin, ``u_bank1.result_bytes[11]``
+   * - idle to workload power (``make power_ratio``)
+     - 14.62%
+     - 14.64% (3.74 / 25.53 mW)
+   * - SLVT share (``make check_cells``)
+     - 1.6%
+     - 1.7% (1,091 cells)
+   * - power, IR drop
+     - 187.5 mW, 1.19% / 1.76%
+     - 187.5 mW, 1.77% worst rail
+
+Every other check of the trial passed (DRC on 68 windows, LVS, routing,
+equivalence, gate-level simulation, crossings, electrical, mutants, bench,
+coverage); the pending rows for setup, hold and port skew were stale, and
+``record`` flagged the setup figure's change against the recorded run.
+The one pin left over 60 ps sits at the far end of a four-register leaf
+with 93 um of M2 and M3, where the faster leaf buffer gained 1.8 ps: the
+slew there is the wire's.
+
 Not done in this pass
 ---------------------
 

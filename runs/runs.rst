@@ -240,6 +240,17 @@ gives that. Clocks are ideal before the clock tree.
      - n/a
      - 64 (ECO 1), 51 (ECO 2) added
      - `eco_levels.rst <eco_levels.rst>`__
+   * - closure, threshold-voltage swaps on the second 9_touch (10_vt), trial sign-off
+     - 1283d80
+     - routed (route of 9_touch kept); trial sign-off: only the clock-pin slew at 1 pin misses
+     - +8.0 (sign-off, SS)
+     - 0
+     - +5.1 at FF (sign-off)
+     - n/a
+     - clean (68 windows)
+     - 9,455 um2 cells
+     - 86 changed in flavour, none added or moved
+     - `closure.rst <closure.rst>`__
 
 The function checks of the RTL (bench, mutants, coverage, goals) are in
 `function_checks.rst <function_checks.rst>`_.
