@@ -874,7 +874,9 @@ recorded) and the project's own checks gave:
      - 187.5 mW, 1.19% / 1.76%
      - 187.5 mW, 1.77% worst rail
 
-Every other check of the trial passed (DRC on 68 windows, LVS, routing,
+The recorded sign-off run on ``10_vt`` (``runs/signoff.csv``, commit
+f6cc2cd) gave the same figures: SIGNOFF OPEN, 27 checks passing, clocks
+open on the one clock pin below. Every other check of the trial passed (DRC on 68 windows, LVS, routing,
 equivalence, gate-level simulation, crossings, electrical, mutants, bench,
 coverage); the pending rows for setup, hold and port skew were stale, and
 ``record`` flagged the setup figure's change against the recorded run.
@@ -882,21 +884,43 @@ The one pin left over 60 ps sits at the far end of a four-register leaf
 with 93 um of M2 and M3, where the faster leaf buffer gained 1.8 ps: the
 slew there is the wire's.
 
+Split of the last slow clock leaf
+---------------------------------
+
+``flow/eco_leaf.tcl`` (``make leaf``) takes each register clock pin over
+66 ps at SS on ``9_touch`` off its leaf and gives it a leaf buffer of the
+same kind beside it on the same parent net, then routes the split leaf's
+nets again as the touch-up does (fill cleared around the change, the cell
+legalized with the rest locked, the wires of the changed nets and of kept
+wires ending on a gcell line removed, incremental global and detailed
+route). On ``9_touch`` it found the one pin (75.5 ps at SS) and added
+``leaf_split_0`` (BUFx8), 0.6 um from its ideal spot. The chain was to be
+``9_touch``, ``10_leaf``, then the swaps on ``10_leaf``'s extraction.
+
+Its detailed route (8 threads) ran its first pass at about 7 min for each
+tenth of the die and stood at 70% with 835 markers after 46 min, at 35.8 GB.
+Its remaining passes and a sign-off run could not end within the time left,
+so the run was stopped and the stage kept out of the chain: the final
+database stays ``10_vt``. The stage also removes the wires of every kept
+net that ends on a pin on a gcell line, as the touch-up does, so the route
+had more nets to lay than the split's three; how many, and where the
+markers lay, was not read before the run was stopped. The first pass went
+through the die at about the touch-up's pace (40 min at 12 threads there)
+although far fewer nets were open, so a route of this kind costs about an
+hour here before its repair passes.
+
 Not done in this pass
 ---------------------
 
-* A clock tree that keeps its balance through routing: the final
-  database's spread is 101.4 ps at SS and 84.1 ps at FF, one clock pin
-  reads 66.9 ps at TT and the port registers' skew is 48.9 ps at SS. The
-  causes are traced above (leaf nets on M2 and M3, three split buffers
-  behind a long net, bank 0's gate); the edits need to be judged on routed
-  and extracted clock nets, or at least on global routes, since the
-  placement estimate reads clock nets early.
-* A final database that meets timing: ``9_touch`` misses setup by 41.4 ps
-  at SS on 38 endpoints and hold by 2.6 ps at FF on 3. The touch-up needs
-  the extraction, not a placement estimate, on nets whose pins it did not
-  change, and global-route estimates with the fill removed for the nets it
-  did change (Second touch-up above).
+* The last clock-pin slew miss: ``u_bank1.result_bytes[11]`` reads 65.1 ps
+  at TT against 60 ps on ``10_vt``. Attempts: leaf clustering by distance
+  at the tree stage, leaf splitting in the post-route repair, moving the
+  leaf buffer in the touch-up, a faster flavour of it in ``10_vt``; the
+  leaf split above is written but not routed.
+* A tree with room for the ECOs' flops: the spread on ``10_vt`` is 76.7 ps
+  at SS, within the 80 ps limit but over the 70 ps aimed at; the swaps'
+  own target of 72 ps was not reached, as no further single swap lowered
+  the excess.
 * ``make signoff`` from a clean checkout. The stages ran one by one from
   the committed scripts. The chain holds three detailed routes: the route
   stage's (2.1 h on the machine that ran it), the repair's full route

@@ -116,3 +116,44 @@ Two changes to the ECO scripts came before the plans on the second
   ps after, with 3 buffers at 6 endpoints, where the whole-design repair had
   added 141. ECO 1's new paths need nothing (setup +91.6 ps, hold +15.3 ps
   at FF and +70.7 ps at SS).
+
+Plans on ``10_vt``
+------------------
+
+The final base is now ``10_vt``, the touch-up's route with 86 cells changed
+in flavour and no cell added or moved, so ECO 1's frozen start in its
+configuration is ``10_vt``. Both plans ran again on it (``make eco1_plan``
+and ``make eco2_plan``, 4 threads, alongside a trial sign-off run), and
+``signoff run --only frozen`` passes on both, each in its own folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - added
+     - removed
+     - moved
+     - nets unrouted
+     - new logic before repair
+     - after
+     - script time
+   * - ECO 1
+     - 64
+     - 0
+     - 0
+     - 194
+     - setup +99.8 ps, hold +19.8 ps at FF, +81.6 ps at SS
+     - no repair
+     - 452 s
+   * - ECO 2
+     - 50 (48 new cells, 2 hold buffers at 4 endpoints)
+     - 10
+     - 0
+     - 129
+     - setup +54.2 ps, hold -32.6 ps at FF, -26.2 ps at SS
+     - hold +11.6 ps at FF, +15.1 ps at SS
+     - 416 s
+
+Neither database is routed: each level's route is an incremental detailed
+route over the whole block, which took 2.5 hours on this machine for the
+touch-up, and the base's own sign-off came first.

@@ -251,6 +251,39 @@ gives that. Clocks are ideal before the clock tree.
      - 9,455 um2 cells
      - 86 changed in flavour, none added or moved
      - `closure.rst <closure.rst>`__
+   * - closure, recorded sign-off of the final database 10_vt
+     - f6cc2cd
+     - routed; SIGNOFF OPEN, 27 checks pass; open: clocks (clock-pin slew at 1 pin, 65.1 ps at TT)
+     - +8.0 (sign-off, SS)
+     - 0
+     - +5.1 at FF (sign-off)
+     - n/a
+     - clean (68 windows)
+     - 9,455 um2 cells
+     - as 10_vt
+     - `closure.rst <closure.rst>`__
+   * - closure, leaf split of 9_touch (make leaf), detailed route stopped
+     - 1cde975
+     - router's first pass at 70%, 835 markers, 46 min, 8 threads; stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1 added
+     - `closure.rst <closure.rst>`__
+   * - ECO levels, plan runs on 10_vt
+     - 1283d80
+     - placed, not routed; frozen check passes at both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 64 (ECO 1), 50 (ECO 2) added
+     - `eco_levels.rst <eco_levels.rst>`__
 
 The function checks of the RTL (bench, mutants, coverage, goals) are in
 `function_checks.rst <function_checks.rst>`_.

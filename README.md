@@ -4,9 +4,9 @@ Mesite-TLM is the statistics and link-health telemetry engine of one 64-link qua
 
 ![Routed layout](doc/img/mesite_tlm_routed.png)
 
-The picture shows the final database `9_touch` (the second touch-up of the repaired block, scripts of commit 0d28569): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band. The placed block is in [doc/img/mesite_tlm_placed.png](doc/img/mesite_tlm_placed.png).
+The picture shows the final database `10_vt` (the second touch-up of the repaired block with threshold-voltage swaps, scripts of commit 1283d80; the swaps change no shape on the routing layers, so it is also the picture of `9_touch`): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band. The placed block is in [doc/img/mesite_tlm_placed.png](doc/img/mesite_tlm_placed.png).
 
-**The design is not signed off.** The closure pass rebuilt the power grid, and the block meets the static IR-drop limit (1.19% on VDD, 1.76% on VSS against 2%), with DRC, LVS and routing clean. The post-route repair (`make eco`) mends the clock tree on the routed block's extraction, repairs timing and routes the repaired placement again in full (`8_eco`); the touch-up (`make touch`) then repairs what that route left on its extraction, moves three clock leaf buffers among their registers and routes only the changed nets (`9_touch`, the final database). Its sign-off run (recorded in runs/signoff.csv) reads SIGNOFF OPEN: data slew and output capacitance meet their limits, but setup misses by 41.4 ps on 38 endpoints at SS, hold misses by 2.6 ps on 3 endpoints at FF, and the clock misses three targets: the core_clk spread is 101.4 ps at SS against 80 ps, one clock pin reaches 66.9 ps of slew against 60 ps, and port registers show 48.9 ps of skew at SS against 44.4 ps. Both timing misses come from nets that the touch-up estimated from the placement while the route makes them much longer (a resized gate's net routed 127 um between pins 41 um apart, and a clock net shared with a moved leaf buffer); the clock misses come from leaf clock nets routed on M2 and M3, three split buffers behind a long net and bank 0's weak clock gate (runs/closure.rst). The open items are listed in [signoff/pending](signoff/pending). The two functional ECOs are written as patches and layout scripts with frozen-layout sign-off tables; they pass their bench and early sign-off in CI and, on plan runs stopped before routing on `9_touch`, sign-off's frozen check (64 and 51 cells added, none moved, within the goal of 200; runs/eco_levels.rst); no ECO database has been routed yet. A clean `make signoff` runs three detailed routes (the repair's and the touch-up's stages took 2.9 and 2.7 hours on this machine) and so does not finish within eight hours as the chain stands.
+**The design is not signed off.** Its final database misses one target: one register clock pin, `u_bank1.result_bytes[11]`, reaches 65.1 ps of slew at TT against 60 ps; every other check of the `signoff` command passes on it (recorded in runs/signoff.csv), and so do the project's own checks. The closure pass rebuilt the power grid (IR drop 1.20% on VDD, 1.77% on VSS against 2%). The post-route repair (`make eco`) mends the clock tree on the routed block's extraction, repairs timing and routes the repaired placement again in full (`8_eco`); the touch-up (`make touch`) repairs what that route left and routes only the changed nets (`9_touch`); the threshold-voltage swaps (`make vt`) then change 86 cells between the kit's flavours, whose layouts are the same on every routing layer, so the route and its extraction stay: they balance the clock tree (core_clk spread 101.4 to 76.7 ps at SS), bring the port registers within 39.5 ps of the mean, and mend setup (+8.0 ps at SS, from -41.4) and hold (+5.1 ps at FF, from -2.6) on the route's own extraction, which sign-off's timing matches to the tenth of a ps. The slow clock pin is at the far end of a leaf whose wire runs 93 um on M2 and M3; a stage that gives it a leaf buffer of its own (`make leaf`) is written, but its incremental route was stopped unfinished and it is not in the chain (runs/closure.rst). The open item is listed in [signoff/pending](signoff/pending). The two functional ECOs are written as patches and layout scripts with frozen-layout sign-off tables; they pass their bench and early sign-off in CI and, on plan runs stopped before routing on `10_vt`, sign-off's frozen check (64 and 50 cells added, none moved, within the goal of 200; runs/eco_levels.rst); no ECO database has been routed yet. A clean `make signoff` runs three detailed routes (the repair's and the touch-up's stages took 2.9 and 2.7 hours on this machine) and so does not finish within eight hours as the chain stands.
 
 **RTL freeze.** The RTL is frozen at commit 89e8412, the last commit that changed rtl/ or models/. The first full pass called for no RTL change: its misses lie in the power grid and in repair. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message and in runs/.
 
@@ -14,19 +14,21 @@ The picture shows the final database `9_touch` (the second touch-up of the repai
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps | WNS -41.4 ps, 38 endpoints, TNS -0.386 ns | sign-off of the final block 9_touch (0d28569) | open |
-| hold at FF and SS, 8 ps uncertainty | no violation | -2.6 ps at FF on 3 endpoints (4.7 ps in all); +7.1 ps at SS | sign-off of the final block 9_touch (0d28569) | open |
-| shift mode setup and hold | no violation | setup +4.54 ns at SS; hold +7.1 ps at SS, -2.6 ps at FF (the same three endpoints as in func) | sign-off of the final block 9_touch (0d28569) | open |
-| data slew and output capacitance | 0.32 ns and the Liberty limits | met at every corner | sign-off of the final block 9_touch (0d28569) | met |
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps | WNS +8.0 ps (+128.5 ps at TT, +174.3 ps at FF) | sign-off of the final block 10_vt (1283d80) | met |
+| hold at FF, TT and SS, 8 ps uncertainty | no violation | +5.1 ps at FF, +8.9 ps at TT, +6.4 ps at SS | sign-off of the final block 10_vt (1283d80) | met |
+| shift mode setup and hold | no violation | setup +4.56 ns at SS; hold +5.1 ps at FF, +6.4 ps at SS | sign-off of the final block 10_vt (1283d80) | met |
+| data slew and output capacitance | 0.32 ns and the Liberty limits | met at every corner | sign-off of the final block 10_vt (1283d80) | met |
 | ts_clk, asynchronous | 250 MHz | met; crossings pass (synchronizers, qualified time of day, resets) | sign-off of the routed block, closure pass (3a3c816) | met |
 | port budgets in func and shift | events 355, samples 400, pulses 485, management 445, ts 1600 ps | sdc, constrained and exceptions pass | sign-off of the routed block, closure pass (3a3c816) | met |
-| skew within core_clk | 80 ps | spread of all sinks 101.4 ps at SS, 84.1 ps at FF; port registers 48.9 ps at SS and 44.6 ps at TT against 44.4 ps; clock-pin slew 66.9 ps at TT at 1 pin against 60 ps | make check_skew and sign-off of 9_touch (0d28569) | open |
-| idle standard-cell power | at most 15% of full load | 14.62% (3.73 mW idle, 25.50 mW workload, TT, own extraction) | make power_ratio on 9_touch (0d28569) | met |
-| SLVT share | at most 35% of cells | 1.6% (1,026) | make check_cells on 9_touch (0d28569) | met |
-| outline and utilization | 2:1, starting at 46%, die at most 33,460 um2 | core 255.42 x 127.71 um, 46.6% at floorplan, 51.3% on 9_touch | make check_cells on 9_touch (0d28569) | met |
+| skew within core_clk | 80 ps | spread of all sinks 76.7 ps at SS, 65.4 ps at FF | make check_skew on 10_vt (1283d80) | met |
+| port registers against the registers' mean arrival | 44.4 ps (5% of the period) | 39.5 ps at SS, 32.1 ps at TT, 35.1 ps at FF | sign-off of the final block 10_vt (1283d80) | met |
+| clock-pin slew at TT | 60 ps | 65.1 ps at 1 of 11,018 pins (u_bank1.result_bytes[11]) | sign-off of the final block 10_vt (1283d80) | open |
+| idle standard-cell power | at most 15% of full load | 14.64% (3.74 mW idle, 25.53 mW workload, TT, own extraction) | make power_ratio on 10_vt (1283d80) | met |
+| SLVT share | at most 35% of cells | 1.7% (1,091) | make check_cells on 10_vt (1283d80) | met |
+| outline and utilization | 2:1, starting at 46%, die at most 33,460 um2 | core 255.42 x 127.71 um, 46.6% at floorplan, 51.3% on 10_vt | make check_cells on 10_vt (1283d80) | met |
 | pin edges, macro bands, routing layers | as specified | floorplan check passes; signals on M2 to M7 | placement (8d39838) | met |
-| static IR drop | 2% per rail | 1.19% on VDD, 1.76% on VSS, at 187.5 mW (estimate: typical-only macro models) | sign-off of the final block 9_touch (0d28569) | met |
-| DRC, LVS, routing | clean | pass on 9_touch; DRC 0 violations on 68 of 338 windows (on 7_route also on 68 others, --seed 1) | sign-off of the final block 9_touch (0d28569) | met |
+| static IR drop | 2% per rail | 1.20% on VDD, 1.77% on VSS, at 187.5 mW (estimate: typical-only macro models) | sign-off of the final block 10_vt (1283d80) | met |
+| DRC, LVS, routing | clean | pass on 10_vt; DRC 0 violations on 68 of 338 windows (on 7_route also on 68 others, --seed 1) | sign-off of the final block 10_vt (1283d80) | met |
 | size | about 50,000 cells, 20 macros | 51,652 synthesized, 63,321 routed | sign-off of the routed block, closure pass (3a3c816) | met |
 | throughput | 2000 events and 2000 samples per 1,000 cycles | 2000 and 2000, nothing lost | sign-off bench run workload (6154037) | met |
 
@@ -57,7 +59,9 @@ This is what CI runs (through `.ci/run`). It runs `signoff run --only lock,desig
 | `make route` | detailed route, routed database, DEF and netlist, routed picture |
 | `make final` | extraction with the platform's rules and via resistances, and the final timing report |
 | `make eco` | on the routed database with the final stage's extraction of it: clock leaves split, gated branches and SRAM clock pins rebalanced, then setup, hold and slew repaired (`flow/eco.tcl`); the repaired placement is then routed again in full, from global route (`flow/eco_route.tcl`); then touched up (`make touch`) |
-| `make touch` | on the repaired, fully routed database (`8_eco`) with its extraction: leaf buffers with clock pins over 60 ps at SS moved among their registers, then slew, setup and hold repaired (hold keeping the setup margin), only the changed nets routed again (`flow/eco_touch.tcl`, writes `9_touch`); its result is the final database |
+| `make touch` | on the repaired, fully routed database (`8_eco`) with its extraction: leaf buffers with clock pins over 60 ps at SS moved among their registers, then slew, setup and hold repaired (hold keeping the setup margin), only the changed nets routed again (`flow/eco_touch.tcl`, writes `9_touch`) |
+| `make vt` | on `9_touch` with its extraction: cells change threshold-voltage flavour only (same layout on every routing layer, no route): slow clock nets get faster drivers, the clock tree is balanced, then setup and hold are mended (`flow/eco_vt.tcl`, writes `10_vt`, the final database) |
+| `make leaf` | on `9_touch`: a register clock pin over 66 ps at SS gets a leaf buffer of its own, and the split leaf's nets are routed again (`flow/eco_leaf.tcl`, writes `10_leaf`); not yet in the chain to the final database |
 | `make gds` | GDS streamed with KLayout, macros left as empty cells |
 | `make signoff` | everything to GDS, then the `signoff` command and the project's own checks |
 | `make handoff` | for rev A and rev B: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the pin order, in `build/handoff` |
