@@ -169,7 +169,7 @@ $(BUILD_DIR)/9_touch.def $(BUILD_DIR)/9_touch.v: $(BUILD_DIR)/9_touch.odb
 # SLOW CLOCK LEAVES
 # A register clock pin that the touched-up route leaves over the slew target gets a leaf buffer of its own beside
 # it, on the same parent net; only the nets of the split leaf are routed again. This stage is not yet in the chain
-# to the final database: its first route was stopped unfinished (runs/closure.rst).
+# to the final database: its routes were stopped unfinished (runs/closure.rst).
 .PHONY: leaf
 leaf: $(BUILD_DIR)/10_leaf.odb
 

@@ -909,6 +909,18 @@ through the die at about the touch-up's pace (40 min at 12 threads there)
 although far fewer nets were open, so a route of this kind costs about an
 hour here before its repair passes.
 
+After the recorded sign-off of ``10_vt`` the same stage ran again at 12
+threads (commit f6cc2cd's scripts, with the chain to ``11_vt`` in a
+scratch copy of the Makefile). Its first pass ended after 36 min with
+1,531 markers (peak 38.6 GB); the second pass went at the same pace (10%
+in 3.5 min). With two or more such passes, then the swaps, the extraction
+and a sign-off run of 35 min to come, it could not end within the session,
+and it was stopped 3.5 min into the second pass. The cost lies in the
+router's passes, which went over the whole die at the touch-up's pace
+although the split changes three nets; the next try could route the split
+leaf without removing the wires of other nets, or make the split part of a
+stage that routes anyway.
+
 Not done in this pass
 ---------------------
 

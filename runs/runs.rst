@@ -262,9 +262,9 @@ gives that. Clocks are ideal before the clock tree.
      - 9,455 um2 cells
      - as 10_vt
      - `closure.rst <closure.rst>`__
-   * - closure, leaf split of 9_touch (make leaf), detailed route stopped
-     - 1cde975
-     - router's first pass at 70%, 835 markers, 46 min, 8 threads; stopped
+   * - closure, leaf split of 9_touch (make leaf), detailed route stopped twice
+     - 1cde975, f6cc2cd
+     - 8 threads: first pass at 70%, 835 markers, 46 min; 12 threads: first pass 36 min, 1,531 markers, stopped in the second
      - n/a
      - n/a
      - n/a

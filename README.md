@@ -6,7 +6,7 @@ Mesite-TLM is the statistics and link-health telemetry engine of one 64-link qua
 
 The picture shows the final database `10_vt` (the second touch-up of the repaired block with threshold-voltage swaps, scripts of commit 1283d80; the swaps change no shape on the routing layers, so it is also the picture of `9_touch`): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band. The placed block is in [doc/img/mesite_tlm_placed.png](doc/img/mesite_tlm_placed.png).
 
-**The design is not signed off.** Its final database misses one target: one register clock pin, `u_bank1.result_bytes[11]`, reaches 65.1 ps of slew at TT against 60 ps; every other check of the `signoff` command passes on it (recorded in runs/signoff.csv), and so do the project's own checks. The closure pass rebuilt the power grid (IR drop 1.20% on VDD, 1.77% on VSS against 2%). The post-route repair (`make eco`) mends the clock tree on the routed block's extraction, repairs timing and routes the repaired placement again in full (`8_eco`); the touch-up (`make touch`) repairs what that route left and routes only the changed nets (`9_touch`); the threshold-voltage swaps (`make vt`) then change 86 cells between the kit's flavours, whose layouts are the same on every routing layer, so the route and its extraction stay: they balance the clock tree (core_clk spread 101.4 to 76.7 ps at SS), bring the port registers within 39.5 ps of the mean, and mend setup (+8.0 ps at SS, from -41.4) and hold (+5.1 ps at FF, from -2.6) on the route's own extraction, which sign-off's timing matches to the tenth of a ps. The slow clock pin is at the far end of a leaf whose wire runs 93 um on M2 and M3; a stage that gives it a leaf buffer of its own (`make leaf`) is written, but its incremental route was stopped unfinished and it is not in the chain (runs/closure.rst). The open item is listed in [signoff/pending](signoff/pending). The two functional ECOs are written as patches and layout scripts with frozen-layout sign-off tables; they pass their bench and early sign-off in CI and, on plan runs stopped before routing on `10_vt`, sign-off's frozen check (64 and 50 cells added, none moved, within the goal of 200; runs/eco_levels.rst); no ECO database has been routed yet. A clean `make signoff` runs three detailed routes (the repair's and the touch-up's stages took 2.9 and 2.7 hours on this machine) and so does not finish within eight hours as the chain stands.
+**The design is not signed off.** Its final database misses one target: one register clock pin, `u_bank1.result_bytes[11]`, reaches 65.1 ps of slew at TT against 60 ps; every other check of the `signoff` command passes on it (recorded in runs/signoff.csv), and so do the project's own checks. The closure pass rebuilt the power grid (IR drop 1.20% on VDD, 1.77% on VSS against 2%). The post-route repair (`make eco`) mends the clock tree on the routed block's extraction, repairs timing and routes the repaired placement again in full (`8_eco`); the touch-up (`make touch`) repairs what that route left and routes only the changed nets (`9_touch`); the threshold-voltage swaps (`make vt`) then change 86 cells between the kit's flavours, whose layouts are the same on every routing layer, so the route and its extraction stay: they balance the clock tree (core_clk spread 101.4 to 76.7 ps at SS), bring the port registers within 39.5 ps of the mean, and mend setup (+8.0 ps at SS, from -41.4) and hold (+5.1 ps at FF, from -2.6) on the route's own extraction, which sign-off's timing matches to the tenth of a ps. The slow clock pin is at the far end of a leaf whose wire runs 93 um on M2 and M3; a stage that gives it a leaf buffer of its own (`make leaf`) is written, but its incremental route, whose passes take over half an hour each here, was stopped unfinished twice and it is not in the chain (runs/closure.rst). The open item is listed in [signoff/pending](signoff/pending). The two functional ECOs are written as patches and layout scripts with frozen-layout sign-off tables; they pass their bench and early sign-off in CI and, on plan runs stopped before routing on `10_vt`, sign-off's frozen check (64 and 50 cells added, none moved, within the goal of 200; runs/eco_levels.rst); no ECO database has been routed yet. A clean `make signoff` runs three detailed routes (the repair's and the touch-up's stages took 2.9 and 2.7 hours on this machine) and so does not finish within eight hours as the chain stands.
 
 **RTL freeze.** The RTL is frozen at commit 89e8412, the last commit that changed rtl/ or models/. The first full pass called for no RTL change: its misses lie in the power grid and in repair. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message and in runs/.
 
