@@ -787,6 +787,11 @@ other windows and passed too (0 violations; 394,575 markers in the 19 rule
 classes that stock blocks also break, which sign-off does not judge). So
 136 of the 338 windows have been checked; the rest have not.
 
+On the final database ``10_vt`` the recorded sign-off run's DRC passed on
+its 68 windows, and ``signoff run --only drc --seed 2`` (own folder, 461 s)
+passed on the 68 windows of that draw (0 violations; 401,836 markers in the
+19 unjudged rule classes). Which windows the two draws share was not read.
+
 Threshold-voltage swaps on the route
 ------------------------------------
 

@@ -28,7 +28,7 @@ The picture shows the final database `10_vt` (the second touch-up of the repaire
 | outline and utilization | 2:1, starting at 46%, die at most 33,460 um2 | core 255.42 x 127.71 um, 46.6% at floorplan, 51.3% on 10_vt | make check_cells on 10_vt (1283d80) | met |
 | pin edges, macro bands, routing layers | as specified | floorplan check passes; signals on M2 to M7 | placement (8d39838) | met |
 | static IR drop | 2% per rail | 1.20% on VDD, 1.77% on VSS, at 187.5 mW (estimate: typical-only macro models) | sign-off of the final block 10_vt (1283d80) | met |
-| DRC, LVS, routing | clean | pass on 10_vt; DRC 0 violations on 68 of 338 windows (on 7_route also on 68 others, --seed 1) | sign-off of the final block 10_vt (1283d80) | met |
+| DRC, LVS, routing | clean | pass on 10_vt; DRC 0 violations on 68 of 338 windows, and on the 68 windows of a second draw (--seed 2) | sign-off of the final block 10_vt (1283d80) and signoff --only drc --seed 2 | met |
 | size | about 50,000 cells, 20 macros | 51,652 synthesized, 63,321 routed | sign-off of the routed block, closure pass (3a3c816) | met |
 | throughput | 2000 events and 2000 samples per 1,000 cycles | 2000 and 2000, nothing lost | sign-off bench run workload (6154037) | met |
 
