@@ -119,11 +119,9 @@ eco_legalize $snapshot
 set changed [eco_changed $snapshot]
 set counts [eco_change_counts $snapshot $changed]
 set unrouted [eco_unroute $changed 0.0]
-# Only the split leaves' nets lose their wires. Wires that end on a pin on a gcell line (flow/eco_pins.tcl) are kept
-# here: on 9_touch there are 63 such nets across the block, and with them unrouted the router's first pass ran 36
-# minutes to 1,531 markers; a detailed route that still stops on such a pin (DRT-1231) is retried by eco_route
-# with the wires around that pin removed.
-note "nets unrouted before the route: $unrouted"
+# Kept wires that end on a pin on a gcell line lose their wires too (flow/eco_pins.tcl), 63 nets on 9_touch. With
+# them kept, the router's third pass stopped on u_ls3.write_valid$_SDFF_PN0_/SE (DRT-1231) after 75 minutes.
+incr unrouted [llength [eco_unroute_grid_pins]]
 global_route -end_incremental
 filler_placement [eco_fill_cells]
 check_placement -verbose
