@@ -2,8 +2,8 @@ DESIGN := mesite_tlm
 THREADS ?= 4
 BUILD_DIR ?= build/$(DESIGN)
 # The final database, its DEF, GDS, netlist and extracted parasitics share this stem: the routed database after
-# the post-route repair, its touch-up and the threshold-voltage swaps.
-FINAL ?= $(BUILD_DIR)/10_vt
+# the post-route repair, its touch-up, the slow clock leaves' split and the threshold-voltage swaps.
+FINAL ?= $(BUILD_DIR)/11_vt
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -168,8 +168,7 @@ $(BUILD_DIR)/9_touch.def $(BUILD_DIR)/9_touch.v: $(BUILD_DIR)/9_touch.odb
 
 # SLOW CLOCK LEAVES
 # A register clock pin that the touched-up route leaves over the slew target gets a leaf buffer of its own beside
-# it, on the same parent net; only the nets of the split leaf are routed again. This stage is not yet in the chain
-# to the final database: its routes were stopped unfinished (runs/closure.rst).
+# it, on the same parent net; only the nets of the split leaf are routed again.
 .PHONY: leaf
 leaf: $(BUILD_DIR)/10_leaf.odb
 
@@ -184,29 +183,37 @@ $(BUILD_DIR)/10_leaf.odb: $(BUILD_DIR)/9_touch.odb $(BUILD_DIR)/9_touch.spef $(B
 $(BUILD_DIR)/10_leaf.def $(BUILD_DIR)/10_leaf.v: $(BUILD_DIR)/10_leaf.odb
 	test -s $@
 
-# THRESHOLD-VOLTAGE SWAPS
-# The touched-up route is kept: cells change only their threshold-voltage flavour, whose layout is the same on
-# every routing and cut layer, to balance the clock tree and mend setup and hold on the touch-up's extraction.
-.PHONY: vt
-vt: $(BUILD_DIR)/10_vt.odb
-
-$(BUILD_DIR)/vt.sum: FORCE
-	$(call stamp,flow/eco_vt.tcl $(OPENROAD_SCRIPTS))
-
-$(BUILD_DIR)/10_vt.odb: $(BUILD_DIR)/9_touch.odb $(BUILD_DIR)/9_touch.spef $(BUILD_DIR)/vt.sum
-	VT_BASE=$(BUILD_DIR)/9_touch VT_OUT=$(BUILD_DIR)/10_vt $(TIMED) openroad -no_splash -exit flow/eco_vt.tcl \
-	  > $(BUILD_DIR)/logs/10_vt.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/10_vt.log; exit 1)
-	tail -1 $(BUILD_DIR)/logs/10_vt.log
-
-$(BUILD_DIR)/10_vt.def $(BUILD_DIR)/10_vt.v: $(BUILD_DIR)/10_vt.odb
-	test -s $@
-
-# The touch-up's extraction, which the swaps and the leaf split read.
+# The touch-up's extraction, which the leaf split reads.
 ifneq ($(FINAL),$(BUILD_DIR)/9_touch)
 $(BUILD_DIR)/9_touch.spef: $(BUILD_DIR)/9_touch.odb $(BUILD_DIR)/final.sum
 	FINAL=$(BUILD_DIR)/9_touch $(TIMED) openroad -no_splash -exit flow/final.tcl > $(BUILD_DIR)/logs/9_touch_final.log 2>&1 \
 	  || (tail -20 $(BUILD_DIR)/logs/9_touch_final.log; exit 1)
 	tail -1 $(BUILD_DIR)/logs/9_touch_final.log
+endif
+
+# THRESHOLD-VOLTAGE SWAPS
+# The split leaves' route is kept: cells change only their threshold-voltage flavour, whose layout is the same on
+# every routing and cut layer, to balance the clock tree and mend setup and hold on that route's extraction.
+.PHONY: vt
+vt: $(BUILD_DIR)/11_vt.odb
+
+$(BUILD_DIR)/vt.sum: FORCE
+	$(call stamp,flow/eco_vt.tcl $(OPENROAD_SCRIPTS))
+
+$(BUILD_DIR)/11_vt.odb: $(BUILD_DIR)/10_leaf.odb $(BUILD_DIR)/10_leaf.spef $(BUILD_DIR)/vt.sum
+	VT_BASE=$(BUILD_DIR)/10_leaf VT_OUT=$(BUILD_DIR)/11_vt $(TIMED) openroad -no_splash -exit flow/eco_vt.tcl \
+	  > $(BUILD_DIR)/logs/11_vt.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/11_vt.log; exit 1)
+	tail -1 $(BUILD_DIR)/logs/11_vt.log
+
+$(BUILD_DIR)/11_vt.def $(BUILD_DIR)/11_vt.v: $(BUILD_DIR)/11_vt.odb
+	test -s $@
+
+# The split leaves' extraction, which the swaps read.
+ifneq ($(FINAL),$(BUILD_DIR)/10_leaf)
+$(BUILD_DIR)/10_leaf.spef: $(BUILD_DIR)/10_leaf.odb $(BUILD_DIR)/final.sum
+	FINAL=$(BUILD_DIR)/10_leaf $(TIMED) openroad -no_splash -exit flow/final.tcl > $(BUILD_DIR)/logs/10_leaf_final.log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/logs/10_leaf_final.log; exit 1)
+	tail -1 $(BUILD_DIR)/logs/10_leaf_final.log
 endif
 
 # The full route's extraction, which the touch-up reads.

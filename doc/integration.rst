@@ -173,9 +173,11 @@ Each database is rebuilt with make from a clean checkout:
 
    * - Target
      - Result
-   * - ``make eco``
-     - rev A's routed and repaired database
-       ``build/mesite_tlm/8_eco.odb``, through every stage from synthesis
+   * - ``make vt``
+     - rev A's final database ``build/mesite_tlm/11_vt.odb``, through every
+       stage from synthesis: the route, the post-route repair (``8_eco``),
+       its touch-up (``9_touch``), the split of the slow clock leaf
+       (``10_leaf``) and the threshold-voltage swaps
    * - ``make final``, ``make gds``
      - its extraction and GDS
    * - ``make eco_src``, ``make eco_synth``

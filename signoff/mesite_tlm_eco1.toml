@@ -4,7 +4,7 @@ patience = 4
 
 [vars]
 final = "build/mesite_tlm_eco1/8_eco"
-start = "build/mesite_tlm/10_vt"     # rev A, the final database (routed, repaired, touched up, flavours swapped)
+start = "build/mesite_tlm/11_vt"     # rev A, the final database (routed, repaired, touched up, slow leaf split, flavours swapped)
 
 [files]
 synth = "build/mesite_tlm_eco1/1_synth.v"

@@ -60,8 +60,8 @@ This is what CI runs (through `.ci/run`). It runs `signoff run --only lock,desig
 | `make final` | extraction with the platform's rules and via resistances, and the final timing report |
 | `make eco` | on the routed database with the final stage's extraction of it: clock leaves split, gated branches and SRAM clock pins rebalanced, then setup, hold and slew repaired (`flow/eco.tcl`); the repaired placement is then routed again in full, from global route (`flow/eco_route.tcl`); then touched up (`make touch`) |
 | `make touch` | on the repaired, fully routed database (`8_eco`) with its extraction: leaf buffers with clock pins over 60 ps at SS moved among their registers, then slew, setup and hold repaired (hold keeping the setup margin), only the changed nets routed again (`flow/eco_touch.tcl`, writes `9_touch`) |
-| `make vt` | on `9_touch` with its extraction: cells change threshold-voltage flavour only (same layout on every routing layer, no route): slow clock nets get faster drivers, the clock tree is balanced, then setup and hold are mended (`flow/eco_vt.tcl`, writes `10_vt`, the final database) |
-| `make leaf` | on `9_touch`: a register clock pin over 66 ps at SS gets a leaf buffer of its own, and the split leaf's nets are routed again (`flow/eco_leaf.tcl`, writes `10_leaf`); not yet in the chain to the final database |
+| `make leaf` | on `9_touch` with its extraction: a register clock pin over 66 ps at SS gets a leaf buffer of its own on the same parent net, and the split leaf's nets are routed again incrementally (`flow/eco_leaf.tcl`, writes `10_leaf`) |
+| `make vt` | on `10_leaf` with its extraction: cells change threshold-voltage flavour only (same layout on every routing layer, no route): slow clock nets get faster drivers, the clock tree is balanced, then setup and hold are mended (`flow/eco_vt.tcl`, writes `11_vt`, the final database) |
 | `make gds` | GDS streamed with KLayout, macros left as empty cells |
 | `make signoff` | everything to GDS, then the `signoff` command and the project's own checks |
 | `make handoff` | for rev A and rev B: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the pin order, in `build/handoff` |
