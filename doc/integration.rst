@@ -145,8 +145,8 @@ these items frozen against the database it starts from, and allows at most
      - reserved, reads 0
      - ``alarm_enable``, read and write (ECO 2)
    * - Idle to full-load standard-cell power (limit 15%)
-     - 14.64% on the final database ``10_vt`` (``make power_ratio``: 3.74
-       mW idle, 25.53 mW under the throughput workload, typical corner)
+     - 14.62% on the final database ``11_vt`` (``make power_ratio``: 3.73
+       mW idle, 25.52 mW under the throughput workload, typical corner)
      - not measured: no routed database of rev B yet
 
 The alarm sets when a link-status flush carries a nonzero count of

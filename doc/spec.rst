@@ -847,7 +847,7 @@ cells, at most 35% of the count, are kept to the paths that need them.
 Synthesis maps to LVT cells, and SLVT cells enter only through timing
 repair. The ratio is measured from the idle and workload runs on the final
 netlist with parasitics (``make power_ratio``). On the final database
-``10_vt`` of rev A it is 14.64%: 3.74 mW idle against 25.53 mW under the
+``11_vt`` of rev A it is 14.62%: 3.73 mW idle against 25.52 mW under the
 throughput workload, at the typical corner, cells only. Rev B has no routed
 database and so no figure yet.
 

@@ -926,24 +926,118 @@ although the split changes three nets; the next try could route the split
 leaf without removing the wires of other nets, or make the split part of a
 stage that routes anyway.
 
+A probe on ``9_touch`` (the stage's script up to its incremental global
+route, then a count of the signal nets without wires; own probe script, not
+committed) read 66 nets to route with the step that removes wires ending
+on pins on gcell lines and 3 without it: the old leaf, its parent and the
+new leaf's net. The third run (commit f985b0d, 12 threads) therefore kept
+those 63 nets' wires. Its first pass still took 30.5 min and ended at
+1,287 markers, 424 of them M1 and 838 M2 spacing, about the second run's
+first pass (424 and 845), so these markers are not the new nets'. The
+router's published source (``FlexDR::main``) runs its first three passes,
+when the nets come with wires, in a mode that routes only the nets without
+wires, so those passes cannot clear markers on kept wires; the second pass
+ended at 1,272. In the third pass the router stopped on
+``u_ls3.write_valid$_SDFF_PN0_/SE`` (DRT-1231), a pin of one of the kept
+nets, after 75 min, and ``eco_route`` started over with the wires of 129
+nets around it removed. That start was stopped, the step went back in
+(commit 24c3273) and the fourth run started from the top.
+
+The fourth run (``make leaf THREADS=12``) ended in 9,355 s at 40.5 GB peak:
+one buffer added (``leaf_split_0``), 415 fill cells removed and 453 placed
+back, 65 nets unrouted; router passes 1,531, 1,274, 1,277, 9 and 0
+markers; no antenna violation. Most of its time went into the three passes
+that could not clear the markers found on the kept wires. A comparison of
+each net's wires between ``9_touch`` and ``10_leaf`` (own probe script, not
+committed) finds 1,224 nets changed, 778 of them clock nets: 666 of the
+1,601 nets on BUFx12 pins and 213 of the 798 on clock-gate pins, against
+0.4% to 2.7% of the nets on the most common data cells. So the markers that the router finds
+on reading a routed database back lie mostly on the clock tree's nets,
+and its fourth pass, the first that may reroute kept wires, rerouted
+them. Why the router's own last pass left them clean and its next reading
+does not was not found.
+
+``make vt`` then ran on ``10_leaf`` and its extraction (``make final`` with
+``FINAL=build/mesite_tlm/10_leaf``: setup -41.6 ps at SS, hold +2.7 ps at
+FF). It wrote ``11_vt`` in 615 s: 18 leaf and 12 tree swaps (spread 92.9
+to 74.4 ps at SS and 83.3 to 67.6 ps at FF, port registers at most 35.9 ps
+and 36.1 ps from the mean), 47 setup swaps (+8.1 ps at SS) and 7 hold
+swaps (+5.2 ps at FF, +4.5 ps at SS); 82 cells changed flavour. The flow's
+final report on ``11_vt`` reads setup +8.2 ps at SS and hold +5.2 ps at FF
+and +1.4 ps at SS.
+
+``make final``, ``make gds`` and ``make picture`` followed on ``11_vt``,
+and the chain to the final database became ``9_touch``, ``10_leaf``,
+``11_vt`` (commit 09d103c). With the clock-pin slew row taken out of
+signoff/pending, the recorded sign-off run on ``11_vt``
+(``signoff run signoff/mesite_tlm.toml -D final=build/mesite_tlm/11_vt
+-j 8 --record``, 2,545 s for its longest check) ended SIGNOFF PASS: 28
+checks pass, the others not applicable (frozen, antenna, rebuilt, levels,
+faults, record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``10_vt`` (recorded sign-off, f6cc2cd)
+     - ``11_vt`` (recorded sign-off, own checks)
+   * - setup at SS, TT, FF
+     - +8.0, +128.5, +174.3 ps
+     - +8.2, +126.1, +173.0 ps
+   * - hold at FF, TT, SS
+     - +5.1, +8.9, +6.4 ps
+     - +5.2, +6.5, +1.4 ps
+   * - shift mode setup at SS
+     - +4.56 ns
+     - +4.56 ns
+   * - clock-pin slew at TT (limit 60 ps)
+     - 65.1 ps at ``u_bank1.result_bytes[11]``
+     - 49.2 ps at ``u_export.beat_index[3]``, no pin over
+   * - port registers' offset from the mean, SS / TT / FF (limit 44.4 ps)
+     - 39.5 / 32.1 / 35.1 ps
+     - 30.1 / 33.5 / 36.1 ps
+   * - core_clk spread (``make check_skew``), SS / FF (limit 80 ps)
+     - 76.7 / 65.4 ps
+     - 74.4 / 66.1 ps
+   * - IR drop VDD / VSS (limit 2%)
+     - 1.20% / 1.77%
+     - 1.20% / 1.77%
+   * - power (estimate: typical-only macro models)
+     - 187.5 mW
+     - 187.5 mW
+   * - idle to workload power (``make power_ratio``)
+     - 14.64%
+     - 14.62% (3.73 / 25.52 mW)
+   * - SLVT share (``make check_cells``)
+     - 1.7% (1,091 cells)
+     - 1.7% (1,085 cells)
+   * - DRC
+     - 0 on 68 windows (and 68 more with ``--seed 2``)
+     - 0 on 68 windows
+
+Every own check and its failing case ran on ``11_vt`` and passed
+(check_skew, power_sources, scan_shift, fourstate, check_cells,
+power_ratio, bench_assertions, copy_slot_proof and the eleven ``test_``
+targets). Hold at SS fell from +6.4 to +1.4 ps: the swaps mend hold to
++4 ps on the flow's own timing, and the flow's final report on ``11_vt``
+already read +1.4 ps at SS, so the margin is thin but real in both views.
+The DRC draw with ``--seed 2`` was not repeated on ``11_vt``.
+
 Not done in this pass
 ---------------------
 
-* The last clock-pin slew miss: ``u_bank1.result_bytes[11]`` reads 65.1 ps
-  at TT against 60 ps on ``10_vt``. Attempts: leaf clustering by distance
-  at the tree stage, leaf splitting in the post-route repair, moving the
-  leaf buffer in the touch-up, a faster flavour of it in ``10_vt``; the
-  leaf split above is written but not routed.
-* A tree with room for the ECOs' flops: the spread on ``10_vt`` is 76.7 ps
+* A tree with room for the ECOs' flops: the spread on ``11_vt`` is 74.4 ps
   at SS, within the 80 ps limit but over the 70 ps aimed at; the swaps'
   own target of 72 ps was not reached, as no further single swap lowered
   the excess.
 * ``make signoff`` from a clean checkout. The stages ran one by one from
-  the committed scripts. The chain holds three detailed routes: the route
+  the committed scripts. The chain holds four detailed routes: the route
   stage's (2.1 h on the machine that ran it), the repair's full route
-  (2.9 h for its stage here) and the touch-up's (2.7 h here), so that a
-  clean run with sign-off does not finish within eight hours. An
-  incremental route of about a thousand nets costs here as much as a full
-  one, so one route goes only if one stage goes: the repair and the
-  touch-up would become one stage, repairing on the first route's
-  extraction with the timing views above and routing once.
+  (2.9 h for its stage here), the touch-up's (2.7 h here) and the leaf
+  split's (2.6 h here), so that a clean run with sign-off does not finish
+  within eight hours. An incremental route costs here about as much as a
+  full one, even for three nets, since the router's first three passes
+  sweep the whole block without clearing the markers it finds on the kept
+  wires; one route goes only if one stage goes: the repair, the touch-up
+  and the leaf split would become one stage, repairing on the first
+  route's extraction with the timing views above and routing once.

@@ -157,3 +157,18 @@ and ``make eco2_plan``, 4 threads, alongside a trial sign-off run), and
 Neither database is routed: each level's route is an incremental detailed
 route over the whole block, which took 2.5 hours on this machine for the
 touch-up, and the base's own sign-off came first.
+
+Hand-off trial on rev A
+-----------------------
+
+``make handoff`` had not run before. With no rev B database yet, it ran
+once with ``ECO2_FINAL`` set to rev A's stem (``build/mesite_tlm/10_vt``,
+the final database before the leaf split) and its output folders in a
+scratch folder (``THREADS=2``), so that both passes of the target wrote
+rev A's views; the second folder was thrown away. Each of the four
+OpenROAD runs of a revision (functional and shift SDC, slow and fast Liberty)
+took 42 to 60 s at 1.3 to 2.1 GB; the pin order script wrote 981 signal
+pins and 107 supply shapes and its own check printed ``PIN_ORDER PASS``;
+all ten views were written and none was empty. The slow model names 0.63 V
+and 100 C, the fast one 0.77 V and 0 C. The views were not read further,
+and the target has not run on ``11_vt`` or on a rev B database.

@@ -284,6 +284,50 @@ gives that. Clocks are ideal before the clock tree.
      - n/a
      - 64 (ECO 1), 50 (ECO 2) added
      - `eco_levels.rst <eco_levels.rst>`__
+   * - closure, leaf split of 9_touch, third run with the wires ending on pins on gcell lines kept
+     - f985b0d
+     - first pass 30.5 min, 1,287 markers; second 1,272; stopped on DRT-1231 in the third (75 min)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1 added
+     - `closure.rst <closure.rst>`__
+   * - closure, leaf split of 9_touch (make leaf THREADS=12), 10_leaf
+     - 24c3273
+     - routed: 5 router passes, 1,531 to 0 markers, 9,355 s, 40.5 GB
+     - -41.6 (flow, SS)
+     - n/a
+     - +2.7 at FF (flow)
+     - n/a
+     - 0 router markers
+     - n/a
+     - 1 added, 65 nets routed again
+     - `closure.rst <closure.rst>`__
+   * - closure, threshold-voltage swaps on 10_leaf (make vt), 11_vt, recorded sign-off
+     - 09d103c
+     - routed (route of 10_leaf kept); SIGNOFF PASS, 28 checks pass
+     - +8.2 (sign-off, SS)
+     - 0
+     - +1.4 at SS, +5.2 at FF (sign-off)
+     - n/a
+     - clean (68 windows)
+     - 9,455 um2 cells
+     - 82 changed in flavour
+     - `closure.rst <closure.rst>`__
+   * - ECO levels, hand-off trial of rev A on 10_vt (make handoff, both passes on rev A)
+     - 82d9732
+     - ten views per revision written; pin order 981 signal pins, 107 supply shapes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `eco_levels.rst <eco_levels.rst>`__
 
 The function checks of the RTL (bench, mutants, coverage, goals) are in
 `function_checks.rst <function_checks.rst>`_.

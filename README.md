@@ -4,9 +4,9 @@ Mesite-TLM is the statistics and link-health telemetry engine of one 64-link qua
 
 ![Routed layout](doc/img/mesite_tlm_routed.png)
 
-The picture shows the final database `10_vt` (the second touch-up of the repaired block with threshold-voltage swaps, scripts of commit 1283d80; the swaps change no shape on the routing layers, so it is also the picture of `9_touch`): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band. The placed block is in [doc/img/mesite_tlm_placed.png](doc/img/mesite_tlm_placed.png).
+The picture shows the final database `11_vt` (the repaired block after its touch-up, the split of its last slow clock leaf and threshold-voltage swaps, scripts of commit 09d103c): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band. The placed block is in [doc/img/mesite_tlm_placed.png](doc/img/mesite_tlm_placed.png).
 
-**The design is not signed off.** Its final database misses one target: one register clock pin, `u_bank1.result_bytes[11]`, reaches 65.1 ps of slew at TT against 60 ps; every other check of the `signoff` command passes on it (recorded in runs/signoff.csv), and so do the project's own checks. The closure pass rebuilt the power grid (IR drop 1.20% on VDD, 1.77% on VSS against 2%). The post-route repair (`make eco`) mends the clock tree on the routed block's extraction, repairs timing and routes the repaired placement again in full (`8_eco`); the touch-up (`make touch`) repairs what that route left and routes only the changed nets (`9_touch`); the threshold-voltage swaps (`make vt`) then change 86 cells between the kit's flavours, whose layouts are the same on every routing layer, so the route and its extraction stay: they balance the clock tree (core_clk spread 101.4 to 76.7 ps at SS), bring the port registers within 39.5 ps of the mean, and mend setup (+8.0 ps at SS, from -41.4) and hold (+5.1 ps at FF, from -2.6) on the route's own extraction, which sign-off's timing matches to the tenth of a ps. The slow clock pin is at the far end of a leaf whose wire runs 93 um on M2 and M3; a stage that gives it a leaf buffer of its own (`make leaf`) is written, but its incremental route, whose passes take over half an hour each here, was stopped unfinished twice and it is not in the chain (runs/closure.rst). The open item is listed in [signoff/pending](signoff/pending). The two functional ECOs are written as patches and layout scripts with frozen-layout sign-off tables; they pass their bench and early sign-off in CI and, on plan runs stopped before routing on `10_vt`, sign-off's frozen check (64 and 50 cells added, none moved, within the goal of 200; runs/eco_levels.rst); no ECO database has been routed yet. A clean `make signoff` runs three detailed routes (the repair's and the touch-up's stages took 2.9 and 2.7 hours on this machine) and so does not finish within eight hours as the chain stands.
+**Rev A is signed off: SIGNOFF PASS.** The `signoff` command passes every check on the final database `11_vt` (28 checks passed, the rest not applicable; recorded in runs/signoff.csv), with signoff/pending empty, and the project's own checks pass on it. The closure pass rebuilt the power grid (IR drop 1.20% on VDD, 1.77% on VSS against 2%). The post-route repair (`make eco`) mends the clock tree on the routed block's extraction, repairs timing and routes the repaired placement again in full (`8_eco`); the touch-up (`make touch`) repairs what that route left and routes only the changed nets (`9_touch`); the leaf split (`make leaf`) gives the last slow register clock pin a leaf buffer of its own and routes the split leaf incrementally (`10_leaf`); the threshold-voltage swaps (`make vt`) then change 82 cells between the kit's flavours, whose layouts are the same on every routing layer, so the route and its extraction stay: they balance the clock tree (core_clk spread 74.4 ps at SS) and mend setup (+8.2 ps at SS) and hold (+1.4 ps at SS, +5.2 ps at FF). What is not done: `make signoff` has not run from a clean checkout, since the chain holds four detailed routes (the route stage's, the repair's full route and the touch-up's and the leaf split's incremental routes took 2.1, 2.9, 2.7 and 2.6 hours on this machine) and does not finish within eight hours. The two functional ECOs are written as patches and layout scripts with frozen-layout sign-off tables; they pass their bench and early sign-off in CI and, on plan runs stopped before routing, sign-off's frozen check (runs/eco_levels.rst); no ECO database has been routed yet, so rev B is not signed off.
 
 **RTL freeze.** The RTL is frozen at commit 89e8412, the last commit that changed rtl/ or models/. The first full pass called for no RTL change: its misses lie in the power grid and in repair. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message and in runs/.
 
@@ -14,21 +14,21 @@ The picture shows the final database `10_vt` (the second touch-up of the repaire
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps | WNS +8.0 ps (+128.5 ps at TT, +174.3 ps at FF) | sign-off of the final block 10_vt (1283d80) | met |
-| hold at FF, TT and SS, 8 ps uncertainty | no violation | +5.1 ps at FF, +8.9 ps at TT, +6.4 ps at SS | sign-off of the final block 10_vt (1283d80) | met |
-| shift mode setup and hold | no violation | setup +4.56 ns at SS; hold +5.1 ps at FF, +6.4 ps at SS | sign-off of the final block 10_vt (1283d80) | met |
-| data slew and output capacitance | 0.32 ns and the Liberty limits | met at every corner | sign-off of the final block 10_vt (1283d80) | met |
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps | WNS +8.2 ps (+126.1 ps at TT, +173.0 ps at FF) | sign-off of the final block 11_vt (09d103c) | met |
+| hold at FF, TT and SS, 8 ps uncertainty | no violation | +5.2 ps at FF, +6.5 ps at TT, +1.4 ps at SS | sign-off of the final block 11_vt (09d103c) | met |
+| shift mode setup and hold | no violation | setup +4.56 ns at SS; hold +5.2 ps at FF, +1.4 ps at SS | sign-off of the final block 11_vt (09d103c) | met |
+| data slew and output capacitance | 0.32 ns and the Liberty limits | met at every corner | sign-off of the final block 11_vt (09d103c) | met |
 | ts_clk, asynchronous | 250 MHz | met; crossings pass (synchronizers, qualified time of day, resets) | sign-off of the routed block, closure pass (3a3c816) | met |
 | port budgets in func and shift | events 355, samples 400, pulses 485, management 445, ts 1600 ps | sdc, constrained and exceptions pass | sign-off of the routed block, closure pass (3a3c816) | met |
-| skew within core_clk | 80 ps | spread of all sinks 76.7 ps at SS, 65.4 ps at FF | make check_skew on 10_vt (1283d80) | met |
-| port registers against the registers' mean arrival | 44.4 ps (5% of the period) | 39.5 ps at SS, 32.1 ps at TT, 35.1 ps at FF | sign-off of the final block 10_vt (1283d80) | met |
-| clock-pin slew at TT | 60 ps | 65.1 ps at 1 of 11,018 pins (u_bank1.result_bytes[11]) | sign-off of the final block 10_vt (1283d80) | open |
-| idle standard-cell power | at most 15% of full load | 14.64% (3.74 mW idle, 25.53 mW workload, TT, own extraction) | make power_ratio on 10_vt (1283d80) | met |
-| SLVT share | at most 35% of cells | 1.7% (1,091) | make check_cells on 10_vt (1283d80) | met |
-| outline and utilization | 2:1, starting at 46%, die at most 33,460 um2 | core 255.42 x 127.71 um, 46.6% at floorplan, 51.3% on 10_vt | make check_cells on 10_vt (1283d80) | met |
+| skew within core_clk | 80 ps | spread of all sinks 74.4 ps at SS, 66.1 ps at FF | make check_skew on 11_vt (09d103c) | met |
+| port registers against the registers' mean arrival | 44.4 ps (5% of the period) | 30.1 ps at SS, 33.5 ps at TT, 36.1 ps at FF | sign-off of the final block 11_vt (09d103c) | met |
+| clock-pin slew at TT | 60 ps | 49.2 ps at worst over 11,018 pins (u_export.beat_index[3]) | sign-off of the final block 11_vt (09d103c) | met |
+| idle standard-cell power | at most 15% of full load | 14.62% (3.73 mW idle, 25.52 mW workload, TT, own extraction) | make power_ratio on 11_vt (09d103c) | met |
+| SLVT share | at most 35% of cells | 1.7% (1,085) | make check_cells on 11_vt (09d103c) | met |
+| outline and utilization | 2:1, starting at 46%, die at most 33,460 um2 | core 255.42 x 127.71 um, 46.6% at floorplan, 51.3% on 11_vt | make check_cells on 11_vt (09d103c) | met |
 | pin edges, macro bands, routing layers | as specified | floorplan check passes; signals on M2 to M7 | placement (8d39838) | met |
-| static IR drop | 2% per rail | 1.20% on VDD, 1.77% on VSS, at 187.5 mW (estimate: typical-only macro models) | sign-off of the final block 10_vt (1283d80) | met |
-| DRC, LVS, routing | clean | pass on 10_vt; DRC 0 violations on 68 of 338 windows, and on the 68 windows of a second draw (--seed 2) | sign-off of the final block 10_vt (1283d80) and signoff --only drc --seed 2 | met |
+| static IR drop | 2% per rail | 1.20% on VDD, 1.77% on VSS, at 187.5 mW (estimate: typical-only macro models) | sign-off of the final block 11_vt (09d103c) | met |
+| DRC, LVS, routing | clean | pass on 11_vt; DRC 0 violations on 68 of 338 windows (on 10_vt also on the 68 windows of a second draw, --seed 2) | sign-off of the final block 11_vt (09d103c) | met |
 | size | about 50,000 cells, 20 macros | 51,652 synthesized, 63,321 routed | sign-off of the routed block, closure pass (3a3c816) | met |
 | throughput | 2000 events and 2000 samples per 1,000 cycles | 2000 and 2000, nothing lost | sign-off bench run workload (6154037) | met |
 
