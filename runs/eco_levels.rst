@@ -158,6 +158,47 @@ Neither database is routed: each level's route is an incremental detailed
 route over the whole block, which took 2.5 hours on this machine for the
 touch-up, and the base's own sign-off came first.
 
+Plans on ``11_vt``
+------------------
+
+The final base is now ``11_vt`` (the leaf split ``10_leaf`` with 82 cells
+changed in flavour), and ECO 1's frozen start in its configuration names
+it. Both plans ran again on it (``make eco2_plan THREADS=4``, which makes
+ECO 1's plan first, alongside the base's recorded sign-off run), and
+``signoff run --only frozen`` passes on both, each in its own folder
+(``eco1_frozen12``, ``eco2_frozen12``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - added
+     - removed
+     - moved
+     - nets unrouted
+     - new logic before repair
+     - after
+     - script time
+   * - ECO 1
+     - 64
+     - 0
+     - 0
+     - 191
+     - setup +110.5 ps, hold +33.3 ps at FF, +81.6 ps at SS
+     - no repair
+     - 482 s
+   * - ECO 2
+     - 50 (48 new cells, 2 hold buffers at 4 endpoints)
+     - 10
+     - 0
+     - 129
+     - setup +43.4 ps, hold -33.2 ps at FF, -26.8 ps at SS
+     - hold +11.1 ps at FF, +15.8 ps at SS
+     - 402 s
+
+Neither database is routed. Each level's route is an incremental detailed
+route over the whole block, about 2.6 hours here as the leaf split's was.
+
 Hand-off trial on rev A
 -----------------------
 

@@ -328,6 +328,17 @@ gives that. Clocks are ideal before the clock tree.
      - n/a
      - n/a
      - `eco_levels.rst <eco_levels.rst>`__
+   * - ECO levels, plan runs on 11_vt
+     - f378ac0
+     - placed, not routed; frozen check passes at both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 64 (ECO 1), 50 (ECO 2) added
+     - `eco_levels.rst <eco_levels.rst>`__
 
 The function checks of the RTL (bench, mutants, coverage, goals) are in
 `function_checks.rst <function_checks.rst>`_.

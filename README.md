@@ -6,7 +6,7 @@ Mesite-TLM is the statistics and link-health telemetry engine of one 64-link qua
 
 The picture shows the final database `11_vt` (the repaired block after its touch-up, the split of its last slow clock leaf and threshold-voltage swaps, scripts of commit 09d103c): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band. The placed block is in [doc/img/mesite_tlm_placed.png](doc/img/mesite_tlm_placed.png).
 
-**Rev A is signed off: SIGNOFF PASS.** The `signoff` command passes every check on the final database `11_vt` (28 checks passed, the rest not applicable; recorded in runs/signoff.csv), with signoff/pending empty, and the project's own checks pass on it. The closure pass rebuilt the power grid (IR drop 1.20% on VDD, 1.77% on VSS against 2%). The post-route repair (`make eco`) mends the clock tree on the routed block's extraction, repairs timing and routes the repaired placement again in full (`8_eco`); the touch-up (`make touch`) repairs what that route left and routes only the changed nets (`9_touch`); the leaf split (`make leaf`) gives the last slow register clock pin a leaf buffer of its own and routes the split leaf incrementally (`10_leaf`); the threshold-voltage swaps (`make vt`) then change 82 cells between the kit's flavours, whose layouts are the same on every routing layer, so the route and its extraction stay: they balance the clock tree (core_clk spread 74.4 ps at SS) and mend setup (+8.2 ps at SS) and hold (+1.4 ps at SS, +5.2 ps at FF). What is not done: `make signoff` has not run from a clean checkout, since the chain holds four detailed routes (the route stage's, the repair's full route and the touch-up's and the leaf split's incremental routes took 2.1, 2.9, 2.7 and 2.6 hours on this machine) and does not finish within eight hours. The two functional ECOs are written as patches and layout scripts with frozen-layout sign-off tables; they pass their bench and early sign-off in CI and, on plan runs stopped before routing, sign-off's frozen check (runs/eco_levels.rst); no ECO database has been routed yet, so rev B is not signed off.
+**Rev A is signed off: SIGNOFF PASS.** The `signoff` command passes every check on the final database `11_vt` (28 checks passed, the rest not applicable; recorded in runs/signoff.csv), with signoff/pending empty, and the project's own checks pass on it. The closure pass rebuilt the power grid (IR drop 1.20% on VDD, 1.77% on VSS against 2%). The post-route repair (`make eco`) mends the clock tree on the routed block's extraction, repairs timing and routes the repaired placement again in full (`8_eco`); the touch-up (`make touch`) repairs what that route left and routes only the changed nets (`9_touch`); the leaf split (`make leaf`) gives the last slow register clock pin a leaf buffer of its own and routes the split leaf incrementally (`10_leaf`); the threshold-voltage swaps (`make vt`) then change 82 cells between the kit's flavours, whose layouts are the same on every routing layer, so the route and its extraction stay: they balance the clock tree (core_clk spread 74.4 ps at SS) and mend setup (+8.2 ps at SS) and hold (+1.4 ps at SS, +5.2 ps at FF). What is not done: `make signoff` has not run from a clean checkout, since the chain holds four detailed routes (the route stage's, the repair's full route and the touch-up's and the leaf split's incremental routes took 2.1, 2.9, 2.7 and 2.6 hours on this machine) and does not finish within eight hours. The two functional ECOs are written as patches and layout scripts with frozen-layout sign-off tables; they pass their bench and early sign-off in CI and, on plan runs stopped before routing on `11_vt`, sign-off's frozen check (64 and 50 cells added, none moved, within the goal of 200; runs/eco_levels.rst); no ECO database has been routed yet, so rev B is not signed off.
 
 **RTL freeze.** The RTL is frozen at commit 89e8412, the last commit that changed rtl/ or models/. The first full pass called for no RTL change: its misses lie in the power grid and in repair. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message and in runs/.
 
