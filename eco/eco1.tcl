@@ -3,6 +3,7 @@ source flow/eco_edit.tcl
 source flow/eco_transplant.tcl
 source flow/eco_pins.tcl
 source flow/eco_clock.tcl
+source flow/eco_ndr.tcl
 
 set start [clock seconds]
 read_db $::env(ECO_BASE)
@@ -86,7 +87,8 @@ if {[info exists ::env(ECO_PLAN_ONLY)]} {
 }
 
 # DETAILED ROUTE
-eco_route $report_dir/8_eco_drc.rpt
+# Kept nets route without their clock spacing rule, which the router cannot read back (flow/eco_ndr.tcl).
+set rules [eco_route_kept_rules $report_dir/8_eco_drc.rpt]
 if {![design_is_routed]} {
   error "some nets are not routed"
 }
@@ -113,5 +115,6 @@ puts $handle "base [file normalize $::env(ECO_BASE)], netlist [file normalize $n
 puts $handle "transplant $summary"
 puts $handle "repair $repaired"
 puts $handle "cells $cells, fill cells removed $fill_removed, nets unrouted $unrouted"
+puts $handle "clock spacing $rules"
 puts $handle "script time [expr {[clock seconds] - $start}] s"
 close $handle

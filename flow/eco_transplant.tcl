@@ -1237,18 +1237,87 @@ proc eco_changed_nets {} {
   return [lsort -unique $names]
 }
 
+# Reading an extraction drops the placement estimate of every net that it does not name, which left the changed
+# nets with no wire at all. Their estimates are therefore written out, appended to the rest of the base's
+# extraction in its units, and the result is read alone.
 proc eco_estimate_changed_nets {spef kept_spef} {
   set names [eco_changed_nets]
   set dropped [eco_spef_without $spef $kept_spef $names]
-  estimate_parasitics -placement
+  set estimate [file rootname $kept_spef]_estimate.spef
+  estimate_parasitics -placement -spef_file $estimate
+  set estimated [eco_spef_append [file rootname $estimate]_slow.spef $kept_spef $names]
   # Coupling capacitors to the nets left out warn once each.
   suppress_message STA 1650
   read_spef -corner slow $kept_spef
   read_spef -corner fast $kept_spef
   unsuppress_message STA 1650
-  file delete $kept_spef
+  file delete $kept_spef [file rootname $estimate]_slow.spef [file rootname $estimate]_fast.spef
   read_flow_constraints
-  return [list estimated [llength $names] of_them_extracted $dropped]
+  return [list changed [llength $names] estimated $estimated of_them_extracted $dropped]
+}
+
+proc eco_spef_units {file} {
+  set scale {FF 1e-15 PF 1e-12 NF 1e-9 OHM 1.0 KOHM 1e3}
+  set units {}
+  set handle [open $file]
+  while {[gets $handle line] >= 0 && ![string match {\*D_NET*} $line]} {
+    if {[regexp {^\*(C|R)_UNIT\s+(\S+)\s+(\S+)} $line -> kind value unit]} {
+      if {![dict exists $scale $unit]} {
+        close $handle
+        error "$file: unknown unit $unit"
+      }
+      dict set units $kind [expr {$value * [dict get $scale $unit]}]
+    }
+  }
+  close $handle
+  if {![dict exists $units C] || ![dict exists $units R]} {
+    error "$file: no capacitance or resistance unit"
+  }
+  return $units
+}
+
+# Appends the named nets' sections of one SPEF to another, scaling capacitance and resistance to the target's
+# units. Returns the number of nets appended.
+proc eco_spef_append {source target names} {
+  set wanted {}
+  foreach name $names {
+    dict set wanted [string map {\\ {}} $name] 1
+  }
+  set from [eco_spef_units $source]
+  set to [eco_spef_units $target]
+  set c_scale [expr {[dict get $from C] / [dict get $to C]}]
+  set r_scale [expr {[dict get $from R] / [dict get $to R]}]
+  set in [open $source]
+  set out [open $target a]
+  set copying 0
+  set section ""
+  set count 0
+  while {[gets $in line] >= 0} {
+    if {!$copying} {
+      if {[regexp {^\*D_NET (\S+) (\S+)$} $line -> name total] && [dict exists $wanted [string map {\\ {}} $name]]} {
+        set copying 1
+        set section ""
+        incr count
+        puts $out "*D_NET $name [format %.6g [expr {$total * $c_scale}]]"
+      }
+      continue
+    }
+    if {$line eq "*END"} {
+      set copying 0
+    } elseif {[string match {\**} $line]} {
+      set section [string trim $line]
+    } elseif {$section in {*CAP *RES} && [string is digit [string index $line 0]]} {
+      # Names carry backslashes, so the line is edited as text, not as a list.
+      set line [string trimright $line]
+      set split [string last " " $line]
+      set scale [expr {$section eq "*CAP" ? $c_scale : $r_scale}]
+      set line "[string range $line 0 $split][format %.6g [expr {[string range $line $split+1 end] * $scale}]]"
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  return $count
 }
 
 # TIMING OF THE NEW LOGIC

@@ -4,7 +4,7 @@
 # which the final stage's script makes in a session of its own. The report holds the cells added, moved and
 # removed and the script's time.
 ECO_ROOT ?= build
-ECO_LAYOUT_SCRIPTS := flow/eco_transplant.tcl flow/eco_edit.tcl flow/eco_pins.tcl flow/eco_clock.tcl $(OPENROAD_SCRIPTS)
+ECO_LAYOUT_SCRIPTS := flow/eco_transplant.tcl flow/eco_edit.tcl flow/eco_pins.tcl flow/eco_clock.tcl flow/eco_ndr.tcl $(OPENROAD_SCRIPTS)
 ECO1_DIR := $(ECO_ROOT)/mesite_tlm_eco1
 ECO2_DIR := $(ECO_ROOT)/mesite_tlm_eco2
 
@@ -45,6 +45,22 @@ $(ECO1_DIR)/8_eco.spef $(ECO2_DIR)/8_eco.spef: %/8_eco.spef: %/8_eco.odb flow/fi
 	BUILD_DIR=$* FINAL=$*/8_eco $(TIMED) openroad -no_splash -exit flow/final.tcl > $*/logs/8_eco_final.log 2>&1 \
 	  || (tail -20 $*/logs/8_eco_final.log; exit 1)
 	tail -1 $*/logs/8_eco_final.log
+
+# STREAM OUT
+# Each level's GDS from its DEF, as the base's is made. The base's gds target must not be given a level's stem as
+# FINAL: the level's layout rule would then take the level's own database as its base and run the edit again.
+.PHONY: eco1_gds eco2_gds
+eco1_gds: $(ECO1_DIR)/8_eco.gds
+eco2_gds: $(ECO2_DIR)/8_eco.gds
+
+$(ECO1_DIR)/8_eco.gds $(ECO2_DIR)/8_eco.gds: %/8_eco.gds: %/8_eco.def
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $*/klayout.lyt --lef-files $(KIT_LEF) --reference-dir $*/
+	GDS_ALLOW_EMPTY='fake.*' $(TIMED) klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< -rd in_files="$(KIT_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$*/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $*/logs/8_eco_gds.log 2>&1 || (tail -20 $*/logs/8_eco_gds.log; exit 1)
+	! grep -q '^\[ERROR' $*/logs/8_eco_gds.log
+	tail -1 $*/logs/8_eco_gds.log
 
 # PLAN ONLY
 # The same scripts with ECO_PLAN_ONLY set stop before the detailed route and write 8_eco_plan.odb with the list of
