@@ -147,7 +147,9 @@ these items frozen against the database it starts from, and allows at most
    * - Idle to full-load standard-cell power (limit 15%)
      - 14.62% on the final database ``11_vt`` (``make power_ratio``: 3.73
        mW idle, 25.52 mW under the throughput workload, typical corner)
-     - not measured: no routed database of rev B yet
+     - 14.62% on rev B's routed database (3.74 mW idle, 25.55 mW under
+       the same workload, typical corner), measured with the same check
+       run on rev B's netlist and extraction
 
 The alarm sets when a link-status flush carries a nonzero count of
 uncorrected codewords (type 1) on any link while ``alarm_enable`` is 1. The
@@ -189,8 +191,13 @@ Each database is rebuilt with make from a clean checkout:
      - ``build/mesite_tlm_eco2/8_eco.odb`` (rev B) from the first level's
    * - ``make build/mesite_tlm_eco2/8_eco.spef``
      - rev B's extraction
-   * - ``make gds FINAL=build/mesite_tlm_eco2/8_eco``
-     - rev B's GDS
+   * - ``make eco1_gds``, ``make eco2_gds``
+     - each level's GDS (the base's ``make gds`` must not be given a level's
+       database as ``FINAL``, because make would then run the level's edit
+       again on its own output)
+   * - ``make handoff``
+     - the views of both revisions for the quadrant, under
+       ``build/handoff/rev_a`` and ``build/handoff/rev_b``
    * - ``make eco1_plan``, ``make eco2_plan``
      - the same edits stopped before the detailed route, with the list of
        cells added, removed, moved and resized

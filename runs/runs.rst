@@ -339,6 +339,50 @@ gives that. Clocks are ideal before the clock tree.
      - n/a
      - 64 (ECO 1), 50 (ECO 2) added
      - `eco_levels.rst <eco_levels.rst>`__
+   * - closure, second DRC draw on 11_vt (signoff --only drc --seed 2)
+     - 846dd94
+     - DRC only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clean (68 other windows)
+     - n/a
+     - n/a
+     - `closure.rst <closure.rst>`__
+   * - ECO 1, first route on 11_vt with the clock spacing rule lifted (changed nets still timed without wire)
+     - 846dd94 with the rule lift
+     - routed: 4 router passes, 760 to 0 markers, 3,246 s, 38.7 GB
+     - -174.1 (flow, SS)
+     - -4,052.6
+     - +4.3 at FF (flow)
+     - n/a
+     - 0 router markers
+     - n/a
+     - 64 added
+     - `eco_levels.rst <eco_levels.rst>`__
+   * - ECO 1, route on 11_vt (make eco1_layout)
+     - 6f0f69a
+     - routed: 4 router passes, 1,154 to 0 markers, 3,477 s, 38.6 GB
+     - +3.5 (flow, SS)
+     - 0
+     - +4.3 at FF, +1.2 at SS (flow)
+     - n/a
+     - 0 router markers
+     - n/a
+     - 69 added, 13 moved, 20 resized
+     - `eco_levels.rst <eco_levels.rst>`__
+   * - ECO 2, route on ECO 1's database (make eco2_layout)
+     - 6f0f69a
+     - routed: 6 router passes, 1,317 to 0 markers, 3,718 s, 38.7 GB
+     - +5.7 (flow, SS)
+     - 0
+     - +3.7 at FF, +1.5 at SS (flow)
+     - n/a
+     - 0 router markers
+     - n/a
+     - 54 added, 10 removed, 6 moved, 12 resized
+     - `eco_levels.rst <eco_levels.rst>`__
 
 The function checks of the RTL (bench, mutants, coverage, goals) are in
 `function_checks.rst <function_checks.rst>`_.
