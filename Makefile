@@ -16,9 +16,16 @@ export TMPDIR := /tmp
 
 # SOURCES
 # The design file lists the RTL in read order. Until it exists, the package goes first.
-DESIGN_FILE := designs/$(DESIGN).json
+DESIGN_FILE ?= designs/$(DESIGN).json
 RTL_FILES ?= $(if $(wildcard $(DESIGN_FILE)),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))'),rtl/tlm_pkg.sv $(filter-out rtl/tlm_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 export RTL_FILES
+
+# The own checks read the sources from these folders. A level's checks point them at its patched tree, and checks
+# that patch a copy of the RTL name its files by RTL_NAMES inside that copy.
+RTL_DIR ?= rtl
+TB_DIR ?= tb
+MODELS_DIR ?= models
+RTL_NAMES = $(patsubst $(RTL_DIR)/%,rtl/%,$(RTL_FILES))
 
 OPENROAD_SCRIPTS := flow/kit.tcl flow/openroad.tcl constraints/func.sdc constraints/flow.sdc
 TIMED := /usr/bin/time -f "elapsed %e s, peak memory %M kB"
@@ -268,26 +275,28 @@ $(FINAL).gds: $(FINAL).def
 
 # The ECO levels keep the base floorplan, so their configurations carry the same feed points.
 SOURCES_CONFIG ?= signoff/$(DESIGN).toml signoff/$(DESIGN)_eco1.toml signoff/$(DESIGN)_eco2.toml
+SOURCES_DIR ?= $(BUILD_DIR)
 
 power_sources: $(BUILD_DIR)/2_floorplan.odb
-	SOURCES_ODB=$< SOURCES_OUT=$(BUILD_DIR)/power_sources.toml openroad -no_splash -exit scripts/power_sources.tcl \
-	  > $(BUILD_DIR)/logs/power_sources.log 2>&1 || (cat $(BUILD_DIR)/logs/power_sources.log; exit 1)
+	@mkdir -p $(SOURCES_DIR)/logs
+	SOURCES_ODB=$< SOURCES_OUT=$(SOURCES_DIR)/power_sources.toml openroad -no_splash -exit scripts/power_sources.tcl \
+	  > $(SOURCES_DIR)/logs/power_sources.log 2>&1 || (cat $(SOURCES_DIR)/logs/power_sources.log; exit 1)
 	for config in $(SOURCES_CONFIG); do \
 	  sed -n '/^# Feed points under the bumps/,/^# End of generated feed points/p' $$config | sed '1d;$$d' \
-	    > $(BUILD_DIR)/power_sources_committed.toml; \
-	  test -s $(BUILD_DIR)/power_sources_committed.toml || exit 1; \
-	  diff $(BUILD_DIR)/power_sources_committed.toml $(BUILD_DIR)/power_sources.toml || exit 1; \
+	    > $(SOURCES_DIR)/power_sources_committed.toml; \
+	  test -s $(SOURCES_DIR)/power_sources_committed.toml || exit 1; \
+	  diff $(SOURCES_DIR)/power_sources_committed.toml $(SOURCES_DIR)/power_sources.toml || exit 1; \
 	  echo "power_sources: $$config holds the floorplan's feed points"; \
 	done
 
 # The check must reject a configuration with one feed point moved.
 test_power_sources: $(BUILD_DIR)/2_floorplan.odb
-	mkdir -p $(BUILD_DIR)/cases
-	sed -f tests/cases/power_sources_moved_point.sed signoff/$(DESIGN).toml > $(BUILD_DIR)/cases/power_sources_moved_point.toml
-	! cmp -s signoff/$(DESIGN).toml $(BUILD_DIR)/cases/power_sources_moved_point.toml
-	! $(MAKE) --no-print-directory power_sources SOURCES_CONFIG=$(BUILD_DIR)/cases/power_sources_moved_point.toml \
-	  > $(BUILD_DIR)/cases/power_sources_moved_point.txt 2>&1
-	grep -q '^> .*"M9", 28.480, 21.600' $(BUILD_DIR)/cases/power_sources_moved_point.txt
+	mkdir -p $(SOURCES_DIR)/cases
+	sed -f tests/cases/power_sources_moved_point.sed signoff/$(DESIGN).toml > $(SOURCES_DIR)/cases/power_sources_moved_point.toml
+	! cmp -s signoff/$(DESIGN).toml $(SOURCES_DIR)/cases/power_sources_moved_point.toml
+	! $(MAKE) --no-print-directory -o $< power_sources SOURCES_CONFIG=$(SOURCES_DIR)/cases/power_sources_moved_point.toml \
+	  > $(SOURCES_DIR)/cases/power_sources_moved_point.txt 2>&1
+	grep -q '^> .*"M9", 28.480, 21.600' $(SOURCES_DIR)/cases/power_sources_moved_point.txt
 	@echo "power_sources rejects power_sources_moved_point"
 
 # README PICTURES
@@ -321,8 +330,8 @@ test_check_floorplan: $(BUILD_DIR)/2_floorplan.odb
 
 # FOUR-STATE RESET CHECK
 # Every flop and macro word starts unknown under Icarus, and no control output may be unknown after reset.
-FOURSTATE_DIR := build/fourstate
-FOURSTATE_BENCH := tests/fourstate_tb.sv tests/icg_model.sv $(sort $(wildcard models/*.sv))
+FOURSTATE_DIR ?= build/fourstate
+FOURSTATE_BENCH := tests/fourstate_tb.sv tests/icg_model.sv $(sort $(wildcard $(MODELS_DIR)/*.sv))
 
 .PHONY: fourstate test_fourstate
 
@@ -338,9 +347,9 @@ fourstate:
 test_fourstate:
 	rm -rf $(FOURSTATE_DIR)/bad
 	mkdir -p $(FOURSTATE_DIR)/bad
-	cp -r rtl $(FOURSTATE_DIR)/bad/
+	cp -r $(RTL_DIR) $(FOURSTATE_DIR)/bad/
 	patch -p1 -s -d $(FOURSTATE_DIR)/bad < tests/cases/fourstate_unreset_tready.patch
-	iverilog -g2012 -s mesite_tlm_fourstate_tb -o $(FOURSTATE_DIR)/bad/fourstate.vvp $(addprefix $(FOURSTATE_DIR)/bad/,$(RTL_FILES)) \
+	iverilog -g2012 -s mesite_tlm_fourstate_tb -o $(FOURSTATE_DIR)/bad/fourstate.vvp $(addprefix $(FOURSTATE_DIR)/bad/,$(RTL_NAMES)) \
 	  $(FOURSTATE_BENCH) > $(FOURSTATE_DIR)/bad/iverilog.log 2>&1 || (cat $(FOURSTATE_DIR)/bad/iverilog.log; exit 1)
 	timeout 120 vvp -n $(FOURSTATE_DIR)/bad/fourstate.vvp > $(FOURSTATE_DIR)/bad/fourstate.log 2>&1; \
 	  status=$$?; grep '^FOURSTATE' $(FOURSTATE_DIR)/bad/fourstate.log; test $$status -eq 1
@@ -407,6 +416,85 @@ signoff: $(FINAL).gds
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$step failed"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# LEVEL CHECKS
+# The own checks of one sign-off level on its final views or patched sources, with every output under the level's
+# folder. Failing cases whose input is the same at every level (the kit's cell models, the feed points) run with the
+# base level only. A missing view fails its check, because this target must never start the flow. The final views
+# are summed before and after the checks, so a layout rewritten during the run fails it.
+LEVEL ?= $(DESIGN)
+LEVELS := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_eco2
+LEVEL_CHECKS_DIR ?= build/$(LEVEL)/checks
+
+# An ECO level's checks read a copy of its patched tree taken at the start, because every make of that level's
+# sources, synthesis or layout deletes and rebuilds the tree.
+ifeq ($(LEVEL),$(DESIGN))
+LEVEL_FINAL ?= $(FINAL)
+LEVEL_TREE := .
+LEVEL_SOURCES :=
+else
+LEVEL_FINAL ?= $(ECO_ROOT)/$(LEVEL)/8_eco
+LEVEL_TREE := $(ECO_ROOT)/$(LEVEL)/src
+LEVEL_SOURCES := $(LEVEL_CHECKS_DIR)/src/
+endif
+LEVEL_DESIGN_FILE := $(LEVEL_SOURCES)designs/$(DESIGN).json
+LEVEL_RTL_FILES = $(patsubst $(LEVEL_TREE)/%,$(LEVEL_SOURCES)%,$(shell $(PYTHON) -c \
+  'import json; print(" ".join(json.load(open("$(LEVEL_TREE)/designs/$(DESIGN).json"))["files"]))' 2>/dev/null))
+
+LEVEL_CHECK_TESTS := test_scan_shift test_fourstate test_fourstate_qualifiers test_check_skew test_check_cells \
+  test_power_ratio test_bench_checks test_copy_slot_proof test_pin_order
+LEVEL_CHECKS ?= $(OWN_CHECKS) $(LEVEL_CHECK_TESTS) \
+  $(if $(filter $(DESIGN),$(LEVEL)),$(filter-out $(LEVEL_CHECK_TESTS),$(OWN_CHECK_TESTS)))
+
+LEVEL_VARIABLES = FINAL=$(LEVEL_FINAL) DESIGN_FILE=$(LEVEL_DESIGN_FILE) RTL_FILES="$(LEVEL_RTL_FILES)" \
+  RTL_DIR=$(LEVEL_SOURCES)rtl TB_DIR=$(LEVEL_SOURCES)tb MODELS_DIR=$(LEVEL_SOURCES)models \
+  SOURCES_CONFIG=signoff/$(LEVEL).toml SOURCES_DIR=$(LEVEL_CHECKS_DIR)/power_sources \
+  FINAL_CHECKS_DIR=$(LEVEL_CHECKS_DIR)/final_checks GATELEVEL_DIR=$(LEVEL_CHECKS_DIR)/gatelevel \
+  POWER_DIR=$(LEVEL_CHECKS_DIR)/power FOURSTATE_DIR=$(LEVEL_CHECKS_DIR)/fourstate \
+  BENCH_CHECKS_DIR=$(LEVEL_CHECKS_DIR)/bench_checks COPY_SLOT_DIR=$(LEVEL_CHECKS_DIR)/copy_slot_proof \
+  CELL_CASES=$(LEVEL_CHECKS_DIR)/cells
+
+.PHONY: level_checks
+
+level_checks:
+	@$(if $(filter $(LEVEL),$(LEVELS)),,echo "level_checks: LEVEL must be one of $(LEVELS)"; exit 1;) \
+	mkdir -p $(LEVEL_CHECKS_DIR)/logs; passed=0; failed=0; \
+	$(if $(LEVEL_SOURCES),rm -rf $(LEVEL_CHECKS_DIR)/src; \
+	  if [ -d $(LEVEL_TREE) ]; then cp -r $(LEVEL_TREE) $(LEVEL_CHECKS_DIR)/src; \
+	  else echo "level_checks: no $(LEVEL_TREE) (make $(LEVEL:$(DESIGN)_%=%)_src makes it)"; fi;) \
+	rm -f $(LEVEL_CHECKS_DIR)/views.md5; \
+	for view in $(addprefix $(LEVEL_FINAL).,odb v spef); do \
+	  if [ -s $$view ]; then md5sum $$view >> $(LEVEL_CHECKS_DIR)/views.md5; fi; \
+	done; \
+	for check in $(LEVEL_CHECKS); do \
+	  case $$check in \
+	    power_sources|test_power_sources) views="$(BUILD_DIR)/2_floorplan.odb signoff/$(LEVEL).toml";; \
+	    check_skew|test_check_skew) views="$(LEVEL_FINAL).odb $(LEVEL_FINAL).spef";; \
+	    check_cells|test_check_cells|test_pin_order) views="$(LEVEL_FINAL).odb";; \
+	    scan_shift|test_scan_shift) views="$(LEVEL_FINAL).v";; \
+	    power_ratio|test_power_ratio) views="$(LEVEL_FINAL).v $(LEVEL_FINAL).spef";; \
+	    fourstate|bench_assertions|copy_slot_proof|test_fourstate|test_fourstate_qualifiers|test_bench_checks|\
+	    test_copy_slot_proof) views="$(LEVEL_DESIGN_FILE) $(LEVEL_RTL_FILES) $(LEVEL_SOURCES)tb";; \
+	    *) views=;; \
+	  esac; \
+	  missing=; \
+	  for view in $$views; do test -s $$view || missing="$$missing $$view"; done; \
+	  log=$(LEVEL_CHECKS_DIR)/logs/$$check.log; \
+	  if [ -n "$$missing" ]; then \
+	    echo "missing view:$$missing" > $$log; \
+	    failed=$$((failed + 1)); echo "FAIL $$check: missing view$$missing"; \
+	  elif $(MAKE) --no-print-directory -o $(BUILD_DIR)/2_floorplan.odb $$check $(LEVEL_VARIABLES) > $$log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$check"; \
+	  else \
+	    reason=$$(grep -E '^([A-Z_]+ )?FAIL|%Error|error' $$log | grep -v '^make' | tail -1); \
+	    failed=$$((failed + 1)); echo "FAIL $$check: $${reason:-$$(tail -1 $$log)} ($$log)"; \
+	  fi; \
+	done; \
+	if [ -s $(LEVEL_CHECKS_DIR)/views.md5 ] && ! md5sum -c --quiet $(LEVEL_CHECKS_DIR)/views.md5 > /dev/null 2>&1; then \
+	  failed=$$((failed + 1)); echo "FAIL views: $(LEVEL_FINAL) was rewritten while the checks ran"; \
+	fi; \
+	echo "level_checks $(LEVEL): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # PROTOCOL MODELS

@@ -400,12 +400,19 @@ both at once) ended SIGNOFF PASS, 29 checks passed each:
      - 0 on 68 windows
      - 0 on 68 windows
 
-The project's own checks ran at both levels through a per-level target
-that is still a trial and not committed (views and patched sources of the
-level, outputs in the level's folder). At both levels check_skew (74.7 and
-74.0 ps at SS), check_cells (SLVT 1.7%), power_ratio (14.62%: 3.73 and
-25.51 mW at ECO 1, 3.74 and 25.55 mW at rev B), scan_shift,
-bench_assertions, copy_slot_proof and power_sources passed. The
+The project's own checks ran at every level through ``make level_checks
+LEVEL=...`` (``THREADS=2``), which runs each check on the level's final
+views and on a copy of its patched sources, with the outputs in the
+level's folder. Rev A passed all 19. ECO 1 passed 16 of 17 and rev B 14 of
+17: check_skew (74.7 and 66.2 ps at ECO 1, 74.0 and 66.5 ps at rev B, SS
+and FF), check_cells (SLVT 1.7%), power_ratio (14.62%: 3.73 and 25.51 mW
+at ECO 1, 3.74 and 25.55 mW at rev B), scan_shift (8 chains, 11,009 scan
+flops at rev B), bench_assertions, copy_slot_proof (each level's own
+counter bank) and power_sources passed, with the failing cases that take
+the level's views or sources. A first ECO 1 run also failed
+test_check_skew, because the level's extraction was rewritten while it
+read it; the target now sums the views before and after and fails when
+they change. The
 four-state run fails at both levels, on its bench rather than on the
 design as far as read: at ECO 1 it stops at ``counter 156 response
 ...0000000000010501, expected ...0000000000019700...10501``, a byte count

@@ -4,19 +4,19 @@
 # build error, a crash or a time-out fails the target too.
 BENCH_CHECKS_DIR ?= build/bench_checks
 BENCH_CHECK_JOBS := $(shell echo $$(( $(THREADS) < 4 ? $(THREADS) : 4 )))
-BENCH_CHECK_FILES := tests/icg_model.sv $(sort $(wildcard models/*.sv)) tb/tlm_ref_model.sv tb/mesite_tlm_tb.sv \
-  tb/mesite_tlm_assertions.sv
+BENCH_CHECK_FILES := tests/icg_model.sv $(sort $(wildcard $(MODELS_DIR)/*.sv)) $(TB_DIR)/tlm_ref_model.sv \
+  $(TB_DIR)/mesite_tlm_tb.sv $(TB_DIR)/mesite_tlm_assertions.sv
 
 # $(1) case name, $(2) patch under tests/cases, $(3) plusargs, $(4) assertion expected in the log. Verilator stops at
 # the first failed assertion unless the plusargs raise its error limit.
 define bench_check_case
 	rm -rf $(BENCH_CHECKS_DIR)/$(1)
 	mkdir -p $(BENCH_CHECKS_DIR)/$(1)
-	cp -r rtl $(BENCH_CHECKS_DIR)/$(1)/
+	cp -r $(RTL_DIR) $(BENCH_CHECKS_DIR)/$(1)/
 	patch -p1 -s -d $(BENCH_CHECKS_DIR)/$(1) < tests/cases/$(2)
 	verilator --binary --timing -j $(BENCH_CHECK_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  --timescale 1ns/1ps --top-module mesite_tlm_tb -Mdir $(BENCH_CHECKS_DIR)/$(1)/obj -o bench \
-	  $(addprefix $(BENCH_CHECKS_DIR)/$(1)/,$(RTL_FILES)) $(BENCH_CHECK_FILES) \
+	  --timescale 1ns/1ps --top-module mesite_tlm_tb -I$(TB_DIR) -Mdir $(BENCH_CHECKS_DIR)/$(1)/obj -o bench \
+	  $(addprefix $(BENCH_CHECKS_DIR)/$(1)/,$(RTL_NAMES)) $(BENCH_CHECK_FILES) \
 	  > $(BENCH_CHECKS_DIR)/$(1)/build.log 2>&1 || (tail -20 $(BENCH_CHECKS_DIR)/$(1)/build.log; exit 1)
 	timeout 120 $(BENCH_CHECKS_DIR)/$(1)/obj/bench $(3) +period_ns=0.8889 > $(BENCH_CHECKS_DIR)/$(1)/run.log 2>&1; \
 	  status=$$?; grep -m 3 '$(4)' $(BENCH_CHECKS_DIR)/$(1)/run.log; test $$status -ne 0 -a $$status -ne 124
@@ -34,7 +34,7 @@ bench_assertions:
 	rm -rf $(BENCH_CHECKS_DIR)/clean
 	mkdir -p $(BENCH_CHECKS_DIR)/clean
 	verilator --binary --timing -j $(BENCH_CHECK_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  --timescale 1ns/1ps --top-module mesite_tlm_tb -Mdir $(BENCH_CHECKS_DIR)/clean/obj -o bench \
+	  --timescale 1ns/1ps --top-module mesite_tlm_tb -I$(TB_DIR) -Mdir $(BENCH_CHECKS_DIR)/clean/obj -o bench \
 	  $(RTL_FILES) $(BENCH_CHECK_FILES) > $(BENCH_CHECKS_DIR)/clean/build.log 2>&1 \
 	  || (tail -20 $(BENCH_CHECKS_DIR)/clean/build.log; exit 1)
 	@passed=0; failed=0; \
@@ -71,10 +71,10 @@ test_read_clear_hold:
 test_fourstate_qualifiers:
 	rm -rf $(FOURSTATE_DIR)/qualifier
 	mkdir -p $(FOURSTATE_DIR)/qualifier
-	cp -r rtl $(FOURSTATE_DIR)/qualifier/
+	cp -r $(RTL_DIR) $(FOURSTATE_DIR)/qualifier/
 	patch -p1 -s -d $(FOURSTATE_DIR)/qualifier < tests/cases/fourstate_unreset_word_valid.patch
 	iverilog -g2012 -s mesite_tlm_fourstate_tb -o $(FOURSTATE_DIR)/qualifier/fourstate.vvp \
-	  $(addprefix $(FOURSTATE_DIR)/qualifier/,$(RTL_FILES)) $(FOURSTATE_BENCH) \
+	  $(addprefix $(FOURSTATE_DIR)/qualifier/,$(RTL_NAMES)) $(FOURSTATE_BENCH) \
 	  > $(FOURSTATE_DIR)/qualifier/iverilog.log 2>&1 || (cat $(FOURSTATE_DIR)/qualifier/iverilog.log; exit 1)
 	timeout 120 vvp -n $(FOURSTATE_DIR)/qualifier/fourstate.vvp > $(FOURSTATE_DIR)/qualifier/fourstate.log 2>&1; \
 	  status=$$?; grep '^FOURSTATE' $(FOURSTATE_DIR)/qualifier/fourstate.log; test $$status -eq 1
@@ -83,14 +83,15 @@ test_fourstate_qualifiers:
 
 # COPY SLOT PROOF
 # k-induction on one counter bank that the copy slots are counted from grant to packet write and never
-# exceed four, so a full slot queue always pops and takes no push in the same cycle.
+# exceed four, so a full slot queue always pops and takes no push in the same cycle. The proof reads the bank's RTL
+# from COPY_SLOT_RTL.
 COPY_SLOT_DIR ?= build/copy_slot_proof
 
 .PHONY: copy_slot_proof test_copy_slot_proof
 
 copy_slot_proof:
 	mkdir -p $(COPY_SLOT_DIR)
-	timeout 900 sby -f -d $(COPY_SLOT_DIR)/good tests/formal/copy_slot_proof.sby > $(COPY_SLOT_DIR)/good.log 2>&1; \
+	COPY_SLOT_RTL=$(RTL_DIR) timeout 900 sby -f -d $(COPY_SLOT_DIR)/good tests/formal/copy_slot_proof.sby > $(COPY_SLOT_DIR)/good.log 2>&1; \
 	  status=$$?; grep 'summary:\|DONE' $(COPY_SLOT_DIR)/good.log; test $$status -eq 0
 	grep -q 'DONE (PASS, rc=0)' $(COPY_SLOT_DIR)/good.log
 
@@ -98,10 +99,10 @@ copy_slot_proof:
 test_copy_slot_proof:
 	rm -rf $(COPY_SLOT_DIR)/bad
 	mkdir -p $(COPY_SLOT_DIR)/bad
-	cp -r rtl $(COPY_SLOT_DIR)/bad/
+	cp -r $(RTL_DIR) $(COPY_SLOT_DIR)/bad/
 	patch -p1 -s -d $(COPY_SLOT_DIR)/bad < tests/cases/copy_slot_event_without_slot.patch
-	sed 's#^rtl/#$(COPY_SLOT_DIR)/bad/rtl/#' tests/formal/copy_slot_proof.sby > $(COPY_SLOT_DIR)/bad/copy_slot_proof.sby
-	timeout 900 sby -f -d $(COPY_SLOT_DIR)/bad/work $(COPY_SLOT_DIR)/bad/copy_slot_proof.sby > $(COPY_SLOT_DIR)/bad.log 2>&1; \
+	COPY_SLOT_RTL=$(COPY_SLOT_DIR)/bad/rtl timeout 900 sby -f -d $(COPY_SLOT_DIR)/bad/work tests/formal/copy_slot_proof.sby \
+	  > $(COPY_SLOT_DIR)/bad.log 2>&1; \
 	  status=$$?; grep 'failed assertion\|DONE' $(COPY_SLOT_DIR)/bad.log; test $$status -ne 0
 	grep -q 'failed assertion .*slots_bounded' $(COPY_SLOT_DIR)/bad.log
 	@echo "copy_slot_proof rejects copy_slot_event_without_slot"

@@ -1,6 +1,6 @@
 # FINAL LAYOUT CHECKS
 # Each check reads the views under $(FINAL) and fails when one is missing, so nothing here rebuilds the layout.
-FINAL_CHECKS_DIR := build/final_checks
+FINAL_CHECKS_DIR ?= build/final_checks
 CASES_DIR := $(FINAL_CHECKS_DIR)/cases
 HANDOFF_DIR := build/handoff
 QUIET_LOG := grep -v '^\[\(INFO\|WARNING\)'

@@ -3,6 +3,7 @@
 # pass on both simulators before any netlist uses the models.
 CELLS_DIR := build/cells
 CELL_MODELS := $(CELLS_DIR)/asap7_cells.v
+CELL_BENCH_JOBS := $(shell echo $$(( $(THREADS) < 4 ? $(THREADS) : 4 )))
 
 .PHONY: cell_models test_cell_models scan_shift test_scan_shift
 
@@ -10,7 +11,7 @@ define run_cell_bench
 	iverilog -g2012 -s asap7_cells_check -o $(2)/check.vvp $(CELLS_DIR)/asap7_cells_check.v $(1) \
 	  > $(2)/check_icarus.log 2>&1 || (cat $(2)/check_icarus.log; exit 1)
 	timeout 60 vvp -n $(2)/check.vvp >> $(2)/check_icarus.log 2>&1
-	verilator --binary --timing -j 4 -Mdir $(2)/verilator --top-module asap7_cells_check \
+	verilator --binary --timing -j $(CELL_BENCH_JOBS) -Mdir $(2)/verilator --top-module asap7_cells_check \
 	  $(CELLS_DIR)/asap7_cells_check.v $(1) > $(2)/check_verilator.log 2>&1 || (tail -20 $(2)/check_verilator.log; exit 1)
 	timeout 60 $(2)/verilator/Vasap7_cells_check >> $(2)/check_verilator.log 2>&1
 	grep -h '^CELL CHECK' $(2)/check_icarus.log $(2)/check_verilator.log
@@ -25,26 +26,28 @@ $(CELL_MODELS): scripts/cell_models.tcl flow/kit.tcl
 	grep -q '^CELL CHECK PASS' $(CELLS_DIR)/check_icarus.log
 	grep -q '^CELL CHECK PASS' $(CELLS_DIR)/check_verilator.log
 
+CELL_CASES ?= $(CELLS_DIR)/cases
+
 # The bench must reject models whose clock gates ignore the test pin, on both simulators.
 test_cell_models: $(CELL_MODELS)
-	rm -rf $(CELLS_DIR)/cases
-	mkdir -p $(CELLS_DIR)/cases
-	sed -f tests/cases/scan_cells_gate_without_test_pin.sed $(CELL_MODELS) > $(CELLS_DIR)/cases/asap7_cells.v
-	! cmp -s $(CELL_MODELS) $(CELLS_DIR)/cases/asap7_cells.v
-	$(call run_cell_bench,$(CELLS_DIR)/cases/asap7_cells.v,$(CELLS_DIR)/cases)
-	grep -q '^CELL CHECK FAIL' $(CELLS_DIR)/cases/check_icarus.log
-	grep -q '^CELL CHECK FAIL' $(CELLS_DIR)/cases/check_verilator.log
-	grep -q '^CELL FAIL ICGx1_ASAP7_75t_L is 0, expected 1 (CLK 1 D . SE 1 SI . ENA 0' $(CELLS_DIR)/cases/check_icarus.log
-	grep -q '^CELL FAIL ICGx1_ASAP7_75t_L is 0, expected 1 (CLK 1 D . SE 1 SI . ENA 0' $(CELLS_DIR)/cases/check_verilator.log
+	rm -rf $(CELL_CASES)
+	mkdir -p $(CELL_CASES)
+	sed -f tests/cases/scan_cells_gate_without_test_pin.sed $(CELL_MODELS) > $(CELL_CASES)/asap7_cells.v
+	! cmp -s $(CELL_MODELS) $(CELL_CASES)/asap7_cells.v
+	$(call run_cell_bench,$(CELL_CASES)/asap7_cells.v,$(CELL_CASES))
+	grep -q '^CELL CHECK FAIL' $(CELL_CASES)/check_icarus.log
+	grep -q '^CELL CHECK FAIL' $(CELL_CASES)/check_verilator.log
+	grep -q '^CELL FAIL ICGx1_ASAP7_75t_L is 0, expected 1 (CLK 1 D . SE 1 SI . ENA 0' $(CELL_CASES)/check_icarus.log
+	grep -q '^CELL FAIL ICGx1_ASAP7_75t_L is 0, expected 1 (CLK 1 D . SE 1 SI . ENA 0' $(CELL_CASES)/check_verilator.log
 	@echo "cell model check rejects scan_cells_gate_without_test_pin"
 
 # SCAN SHIFT
 # The chains are traced in the netlist, then shifted with scan_en and test_mode high and both clocks at 10 ns.
-GATELEVEL_DIR := build/gatelevel
+GATELEVEL_DIR ?= build/gatelevel
 SCAN_SHIFT_SIMULATOR ?= verilator
 SCAN_SHIFT_JOBS := $(shell echo $$(( $(THREADS) < 4 ? $(THREADS) : 4 )))
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --cells $(CELL_MODELS) --bench tests/scan_shift_tb.sv \
-  --models $(sort $(wildcard models/*.sv)) --simulator $(SCAN_SHIFT_SIMULATOR) --jobs $(SCAN_SHIFT_JOBS)
+  --models $(sort $(wildcard $(MODELS_DIR)/*.sv)) --simulator $(SCAN_SHIFT_SIMULATOR) --jobs $(SCAN_SHIFT_JOBS)
 
 scan_shift: $(CELL_MODELS)
 	mkdir -p $(GATELEVEL_DIR)/$(notdir $(FINAL))

@@ -10,7 +10,8 @@ POWER_PERIOD_NS := 0.8889
 POWER_RUNS := idle workload
 POWER_SIM_DIR ?= $(POWER_DIR)/sim
 POWER_SIM := $(POWER_SIM_DIR)/Vmesite_tlm_tb
-POWER_BENCH := rtl/tlm_pkg.sv $(sort $(wildcard models/*.sv)) tb/tlm_ref_model.sv tb/mesite_tlm_tb.sv
+POWER_SIM_JOBS := $(shell echo $$(( $(THREADS) < 4 ? $(THREADS) : 4 )))
+POWER_BENCH := $(RTL_DIR)/tlm_pkg.sv $(sort $(wildcard $(MODELS_DIR)/*.sv)) $(TB_DIR)/tlm_ref_model.sv $(TB_DIR)/mesite_tlm_tb.sv
 POWER_DRIVER := scripts/power_ratio_driver.cpp scripts/power_ratio.vlt
 POWER_ANALYSIS := scripts/power_ratio.tcl flow/kit.tcl constraints/func.sdc
 
@@ -28,7 +29,7 @@ $(POWER_SIM_DIR).sum: FORCE | $(POWER_CELL_TARGET)
 	@for file in $(FINAL).v $(FINAL).spef $(POWER_CELLS); do \
 	  test -s $$file || { echo "POWER_RATIO FAIL $$file is missing"; exit 1; }; \
 	done
-	@md5sum $(FINAL).v $(POWER_CELLS) $(POWER_BENCH) $(POWER_DRIVER) > $@.new
+	@md5sum $(FINAL).v $(POWER_CELLS) $(POWER_BENCH) $(wildcard $(TB_DIR)/*.svh) $(POWER_DRIVER) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(POWER_DIR)/analysis.sum: $(POWER_SIM_DIR).sum FORCE
@@ -38,10 +39,10 @@ $(POWER_DIR)/analysis.sum: $(POWER_SIM_DIR).sum FORCE
 # SIMULATION MODEL
 $(POWER_SIM): $(POWER_SIM_DIR).sum
 	rm -rf $(POWER_SIM_DIR)
-	$(TIMED) timeout 3600 verilator --cc --exe --build -j 4 --timing --trace-vcd --trace-underscore --timescale 1ns/1ps \
-	  -Wno-fatal -Wno-lint -Wno-style --top-module mesite_tlm_tb --Mdir $(POWER_SIM_DIR) -o Vmesite_tlm_tb \
-	  $(POWER_DRIVER) $(filter rtl/%,$(POWER_BENCH)) $(POWER_CELLS) $(filter models/%,$(POWER_BENCH)) $(FINAL).v \
-	  $(filter tb/%,$(POWER_BENCH)) > $(POWER_SIM_DIR).log 2>&1 \
+	$(TIMED) timeout 3600 verilator --cc --exe --build -j $(POWER_SIM_JOBS) --timing --trace-vcd --trace-underscore --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style --top-module mesite_tlm_tb -I$(TB_DIR) --Mdir $(POWER_SIM_DIR) -o Vmesite_tlm_tb \
+	  $(POWER_DRIVER) $(filter $(RTL_DIR)/%,$(POWER_BENCH)) $(POWER_CELLS) $(filter $(MODELS_DIR)/%,$(POWER_BENCH)) $(FINAL).v \
+	  $(filter $(TB_DIR)/%,$(POWER_BENCH)) > $(POWER_SIM_DIR).log 2>&1 \
 	  || { tail -20 $(POWER_SIM_DIR).log; echo "POWER_RATIO FAIL simulation model did not build"; exit 1; }
 	tail -1 $(POWER_SIM_DIR).log
 

@@ -6,7 +6,7 @@ Mesite-TLM is the statistics and link-health telemetry engine of one 64-link qua
 
 The picture shows the final database `11_vt` (the repaired block after its touch-up, the split of its last slow clock leaf and threshold-voltage swaps, scripts of commit 09d103c): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band. The placed block is in [doc/img/mesite_tlm_placed.png](doc/img/mesite_tlm_placed.png).
 
-**Rev A is signed off: SIGNOFF PASS.** The `signoff` command passes every check on the final database `11_vt` (28 checks passed, the rest not applicable; recorded in runs/signoff.csv), with signoff/pending empty, and the project's own checks pass on it. The closure pass rebuilt the power grid (IR drop 1.20% on VDD, 1.77% on VSS against 2%). The post-route repair (`make eco`) mends the clock tree on the routed block's extraction, repairs timing and routes the repaired placement again in full (`8_eco`); the touch-up (`make touch`) repairs what that route left and routes only the changed nets (`9_touch`); the leaf split (`make leaf`) gives the last slow register clock pin a leaf buffer of its own and routes the split leaf incrementally (`10_leaf`); the threshold-voltage swaps (`make vt`) then change 82 cells between the kit's flavours, whose layouts are the same on every routing layer, so the route and its extraction stay: they balance the clock tree (core_clk spread 74.4 ps at SS) and mend setup (+8.2 ps at SS) and hold (+1.4 ps at SS, +5.2 ps at FF). What is not done: `make signoff` has not run from a clean checkout, since the chain holds four detailed routes (the route stage's, the repair's full route and the touch-up's and the leaf split's incremental routes took 2.1, 2.9, 2.7 and 2.6 hours on this machine) and does not finish within eight hours. **Both ECO levels are signed off too.** ECO 1 (`mesite_tlm_eco1`) is transplanted into `11_vt` and ECO 2 into ECO 1's database, which gives rev B (`mesite_tlm_eco2`); each level's recorded sign-off run ends SIGNOFF PASS (29 checks passed, frozen layout included; runs/signoff.csv). ECO 1 adds 69 cells and moves 13, ECO 2 adds 54, removes 10 and moves 6, against the goal of 200 per ECO. Each incremental route now takes about an hour, because the clock spacing rule, which the router cannot read back, is lifted from the wires the edit keeps (runs/eco_levels.rst). `make handoff` wrote both revisions' views, with identical pin order. What is open: release 1.0, which needs one clean `make signoff` over all three levels; the project's own checks at the ECO levels ran with a trial target that is not committed yet, and the four-state run fails at both ECO levels on its bench, whose expectations and probes are rev A's (a dropped cell's bytes at ECO 1, a qualifier that ECO 2 removes at rev B), so the four-state run on rev B is not done.
+**Rev A is signed off: SIGNOFF PASS.** The `signoff` command passes every check on the final database `11_vt` (28 checks passed, the rest not applicable; recorded in runs/signoff.csv), with signoff/pending empty, and the project's own checks pass on it. The closure pass rebuilt the power grid (IR drop 1.20% on VDD, 1.77% on VSS against 2%). The post-route repair (`make eco`) mends the clock tree on the routed block's extraction, repairs timing and routes the repaired placement again in full (`8_eco`); the touch-up (`make touch`) repairs what that route left and routes only the changed nets (`9_touch`); the leaf split (`make leaf`) gives the last slow register clock pin a leaf buffer of its own and routes the split leaf incrementally (`10_leaf`); the threshold-voltage swaps (`make vt`) then change 82 cells between the kit's flavours, whose layouts are the same on every routing layer, so the route and its extraction stay: they balance the clock tree (core_clk spread 74.4 ps at SS) and mend setup (+8.2 ps at SS) and hold (+1.4 ps at SS, +5.2 ps at FF). What is not done: `make signoff` has not run from a clean checkout, since the chain holds four detailed routes (the route stage's, the repair's full route and the touch-up's and the leaf split's incremental routes took 2.1, 2.9, 2.7 and 2.6 hours on this machine) and does not finish within eight hours. **Both ECO levels are signed off too.** ECO 1 (`mesite_tlm_eco1`) is transplanted into `11_vt` and ECO 2 into ECO 1's database, which gives rev B (`mesite_tlm_eco2`); each level's recorded sign-off run ends SIGNOFF PASS (29 checks passed, frozen layout included; runs/signoff.csv). ECO 1 adds 69 cells and moves 13, ECO 2 adds 54, removes 10 and moves 6, against the goal of 200 per ECO. Each incremental route now takes about an hour, because the clock spacing rule, which the router cannot read back, is lifted from the wires the edit keeps (runs/eco_levels.rst). `make handoff` wrote both revisions' views, with identical pin order. What is open: release 1.0, which needs one clean `make signoff` over all three levels; the project's own checks at the ECO levels (`make level_checks`) pass except the four-state run, which fails at both ECO levels on its bench, whose expectations and probes are rev A's (a dropped cell's bytes at ECO 1, a qualifier that ECO 2 removes at rev B), so the four-state run on rev B is not done.
 
 **RTL freeze.** The RTL is frozen at commit 89e8412, the last commit that changed rtl/ or models/. The first full pass called for no RTL change: its misses lie in the power grid and in repair. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message and in runs/.
 
@@ -44,8 +44,8 @@ The picture shows the final database `11_vt` (the repaired block after its touch
 | static IR drop (VSS) | 2% | 1.77% | 1.77% | 1.77% | same runs |
 | power (estimate: typical-only macro models) | counted | 187.5 mW | 187.5 mW | 187.5 mW | same runs |
 | cells added plus moved | at most 200 per ECO | n/a | 82 | 60 | frozen check of the same runs |
-| core_clk spread at SS | 80 ps | 74.4 ps | 74.7 ps | 74.0 ps | check_skew; ECO levels by a trial per-level target, not committed |
-| idle to full standard-cell power | at most 15% | 14.62% (3.73 / 25.52 mW) | 14.62% (3.73 / 25.51 mW) | 14.62% (3.74 / 25.55 mW) | power_ratio; ECO levels by the same trial target |
+| core_clk spread at SS | 80 ps | 74.4 ps | 74.7 ps | 74.0 ps | check_skew; ECO levels by make level_checks |
+| idle to full standard-cell power | at most 15% | 14.62% (3.73 / 25.52 mW) | 14.62% (3.73 / 25.51 mW) | 14.62% (3.74 / 25.55 mW) | power_ratio; ECO levels by make level_checks |
 | pin order | unchanged | 981 signal pins, 107 supply shapes | n/a | identical to rev A | make handoff (6f0f69a) |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). Figures that involve the macros' timing or power rest on their typical-only model and are estimates.
@@ -83,6 +83,7 @@ This is what CI runs (through `.ci/run`). It runs `signoff run --only lock,desig
 | `make handoff` | for rev A and rev B: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the pin order, in `build/handoff` |
 | `make eco_src`, `make eco_bench`, `make eco_synth` | the ECO levels' patched sources, their bench through sign-off, their synthesis |
 | `make eco1_layout`, `make eco2_layout` | the ECOs transplanted into the routed database of the level before |
+| `make level_checks LEVEL=...` | the own checks of one level (`mesite_tlm`, `mesite_tlm_eco1` or `mesite_tlm_eco2`) on its final views and patched sources, outputs under `build/<level>/checks`; a missing view fails its check |
 | `make eco1_gds`, `make eco2_gds` | each ECO level's GDS (not `make gds` with a level's `FINAL`, which would run the level's edit again) |
 | `make eco1_plan`, `make eco2_plan` | the same edits stopped before the detailed route, with the cells added, removed, moved and resized |
 | `make model` | Murphi models of the counter bank (about six minutes, outside CI) |
