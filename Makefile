@@ -11,6 +11,14 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# Placement, clock tree, global and detailed routing and the repairs give results that may depend on the thread
+# count, so each layout stage runs at the count that built the signed-off databases (the logs' ORD-0030 lines):
+# 8 up to global route and for the threshold-voltage swaps, 12 for every stage with a detailed route, the ECO
+# levels' layouts included. THREADS sets the count of everything else (extraction, sign-off, checks, plans).
+FRONT_THREADS := 8
+ROUTE_THREADS := 12
+VT_THREADS := 8
+
 export THREADS BUILD_DIR FLOW_HOME FINAL
 export TMPDIR := /tmp
 
@@ -58,7 +66,7 @@ $(BUILD_DIR)/floorplan.sum: FORCE
 	$(call stamp,flow/floorplan.tcl flow/grid.tcl $(OPENROAD_SCRIPTS))
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/floorplan.sum
-	$(TIMED) openroad -no_splash -exit flow/floorplan.tcl > $(BUILD_DIR)/logs/2_floorplan.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/2_floorplan.log; exit 1)
+	THREADS=$(FRONT_THREADS) $(TIMED) openroad -no_splash -exit flow/floorplan.tcl > $(BUILD_DIR)/logs/2_floorplan.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/2_floorplan.log; exit 1)
 	tail -1 $(BUILD_DIR)/logs/2_floorplan.log
 
 # SCAN STITCHING
@@ -68,7 +76,7 @@ $(BUILD_DIR)/scan.sum: FORCE
 	$(call stamp,flow/scan.tcl $(OPENROAD_SCRIPTS))
 
 $(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/scan.sum
-	$(TIMED) openroad -no_splash -exit flow/scan.tcl > $(BUILD_DIR)/logs/3_scan.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/3_scan.log; exit 1)
+	THREADS=$(FRONT_THREADS) $(TIMED) openroad -no_splash -exit flow/scan.tcl > $(BUILD_DIR)/logs/3_scan.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/3_scan.log; exit 1)
 	tail -1 $(BUILD_DIR)/logs/3_scan.log
 
 # PLACEMENT
@@ -81,7 +89,7 @@ $(BUILD_DIR)/place.sum: FORCE
 	$(call stamp,flow/place.tcl flow/picture.tcl $(OPENROAD_SCRIPTS))
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_scan.odb $(BUILD_DIR)/place.sum
-	$(TIMED) openroad -no_splash -exit flow/place.tcl > $(BUILD_DIR)/logs/4_place.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/4_place.log; exit 1)
+	THREADS=$(FRONT_THREADS) $(TIMED) openroad -no_splash -exit flow/place.tcl > $(BUILD_DIR)/logs/4_place.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/4_place.log; exit 1)
 	tail -1 $(BUILD_DIR)/logs/4_place.log
 	PICTURE_ODB=$@ PICTURE_PNG=$(BUILD_DIR)/reports/4_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash flow/picture.tcl > $(BUILD_DIR)/logs/4_place_picture.log 2>&1
@@ -99,7 +107,7 @@ $(BUILD_DIR)/cts.sum: FORCE
 	$(call stamp,flow/cts.tcl $(OPENROAD_SCRIPTS))
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/cts.sum
-	$(TIMED) openroad -no_splash -exit flow/cts.tcl > $(BUILD_DIR)/logs/5_cts.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/5_cts.log; exit 1)
+	THREADS=$(FRONT_THREADS) $(TIMED) openroad -no_splash -exit flow/cts.tcl > $(BUILD_DIR)/logs/5_cts.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/5_cts.log; exit 1)
 	tail -1 $(BUILD_DIR)/logs/5_cts.log
 
 # GLOBAL ROUTE, REPAIR AND FILL
@@ -111,7 +119,7 @@ $(BUILD_DIR)/grt.sum: FORCE
 	$(call stamp,flow/grt.tcl $(OPENROAD_SCRIPTS))
 
 $(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/grt.sum
-	$(TIMED) openroad -no_splash -exit flow/grt.tcl > $(BUILD_DIR)/logs/6_grt.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/6_grt.log; exit 1)
+	THREADS=$(FRONT_THREADS) $(TIMED) openroad -no_splash -exit flow/grt.tcl > $(BUILD_DIR)/logs/6_grt.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/6_grt.log; exit 1)
 	tail -1 $(BUILD_DIR)/logs/6_grt.log
 
 # DETAILED ROUTE
@@ -124,7 +132,7 @@ $(BUILD_DIR)/route.sum: FORCE
 	$(call stamp,flow/route.tcl $(OPENROAD_SCRIPTS))
 
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_grt.odb $(BUILD_DIR)/route.sum
-	$(TIMED) openroad -no_splash -exit flow/route.tcl > $(BUILD_DIR)/logs/7_route.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/7_route.log; exit 1)
+	THREADS=$(ROUTE_THREADS) $(TIMED) openroad -no_splash -exit flow/route.tcl > $(BUILD_DIR)/logs/7_route.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/7_route.log; exit 1)
 	tail -1 $(BUILD_DIR)/logs/7_route.log
 	PICTURE_ODB=$@ PICTURE_PNG=$(BUILD_DIR)/reports/7_route.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash flow/picture.tcl > $(BUILD_DIR)/logs/7_route_picture.log 2>&1
@@ -142,7 +150,7 @@ $(BUILD_DIR)/eco.sum: FORCE
 	$(call stamp,flow/eco.tcl flow/eco_edit.tcl flow/eco_clock.tcl $(OPENROAD_SCRIPTS))
 
 $(BUILD_DIR)/8_eco_placed.odb: $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef $(BUILD_DIR)/eco.sum
-	$(TIMED) openroad -no_splash -exit flow/eco.tcl > $(BUILD_DIR)/logs/8_eco.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/8_eco.log; exit 1)
+	THREADS=$(ROUTE_THREADS) $(TIMED) openroad -no_splash -exit flow/eco.tcl > $(BUILD_DIR)/logs/8_eco.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/8_eco.log; exit 1)
 	tail -1 $(BUILD_DIR)/logs/8_eco.log
 
 # The repaired placement is routed again in a session of its own.
@@ -150,7 +158,7 @@ $(BUILD_DIR)/eco_route.sum: FORCE
 	$(call stamp,flow/eco_route.tcl $(OPENROAD_SCRIPTS))
 
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco_placed.odb $(BUILD_DIR)/eco_route.sum
-	$(TIMED) openroad -no_splash -exit flow/eco_route.tcl > $(BUILD_DIR)/logs/8_eco_route.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/8_eco_route.log; exit 1)
+	THREADS=$(ROUTE_THREADS) $(TIMED) openroad -no_splash -exit flow/eco_route.tcl > $(BUILD_DIR)/logs/8_eco_route.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/8_eco_route.log; exit 1)
 	tail -1 $(BUILD_DIR)/logs/8_eco_route.log
 
 $(BUILD_DIR)/8_eco.def $(BUILD_DIR)/8_eco.v: $(BUILD_DIR)/8_eco.odb
@@ -166,7 +174,7 @@ $(BUILD_DIR)/touch.sum: FORCE
 	$(call stamp,flow/eco_touch.tcl flow/eco_edit.tcl flow/eco_pins.tcl flow/eco_clock.tcl $(OPENROAD_SCRIPTS))
 
 $(BUILD_DIR)/9_touch.odb: $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.spef $(BUILD_DIR)/touch.sum
-	TOUCH_BASE=$(BUILD_DIR)/8_eco.odb TOUCH_OUT=$(BUILD_DIR)/9_touch $(TIMED) openroad -no_splash -exit flow/eco_touch.tcl \
+	TOUCH_BASE=$(BUILD_DIR)/8_eco.odb TOUCH_OUT=$(BUILD_DIR)/9_touch THREADS=$(ROUTE_THREADS) $(TIMED) openroad -no_splash -exit flow/eco_touch.tcl \
 	  > $(BUILD_DIR)/logs/9_touch.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/9_touch.log; exit 1)
 	tail -1 $(BUILD_DIR)/logs/9_touch.log
 
@@ -183,7 +191,7 @@ $(BUILD_DIR)/leaf.sum: FORCE
 	$(call stamp,flow/eco_leaf.tcl flow/eco_edit.tcl flow/eco_pins.tcl flow/eco_clock.tcl $(OPENROAD_SCRIPTS))
 
 $(BUILD_DIR)/10_leaf.odb: $(BUILD_DIR)/9_touch.odb $(BUILD_DIR)/9_touch.spef $(BUILD_DIR)/leaf.sum
-	LEAF_BASE=$(BUILD_DIR)/9_touch LEAF_OUT=$(BUILD_DIR)/10_leaf $(TIMED) openroad -no_splash -exit flow/eco_leaf.tcl \
+	LEAF_BASE=$(BUILD_DIR)/9_touch LEAF_OUT=$(BUILD_DIR)/10_leaf THREADS=$(ROUTE_THREADS) $(TIMED) openroad -no_splash -exit flow/eco_leaf.tcl \
 	  > $(BUILD_DIR)/logs/10_leaf.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/10_leaf.log; exit 1)
 	tail -1 $(BUILD_DIR)/logs/10_leaf.log
 
@@ -208,7 +216,7 @@ $(BUILD_DIR)/vt.sum: FORCE
 	$(call stamp,flow/eco_vt.tcl $(OPENROAD_SCRIPTS))
 
 $(BUILD_DIR)/11_vt.odb: $(BUILD_DIR)/10_leaf.odb $(BUILD_DIR)/10_leaf.spef $(BUILD_DIR)/vt.sum
-	VT_BASE=$(BUILD_DIR)/10_leaf VT_OUT=$(BUILD_DIR)/11_vt $(TIMED) openroad -no_splash -exit flow/eco_vt.tcl \
+	VT_BASE=$(BUILD_DIR)/10_leaf VT_OUT=$(BUILD_DIR)/11_vt THREADS=$(VT_THREADS) $(TIMED) openroad -no_splash -exit flow/eco_vt.tcl \
 	  > $(BUILD_DIR)/logs/11_vt.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/11_vt.log; exit 1)
 	tail -1 $(BUILD_DIR)/logs/11_vt.log
 
@@ -331,7 +339,9 @@ test_check_floorplan: $(BUILD_DIR)/2_floorplan.odb
 # FOUR-STATE RESET CHECK
 # Every flop and macro word starts unknown under Icarus, and no control output may be unknown after reset.
 FOURSTATE_DIR ?= build/fourstate
-FOURSTATE_BENCH := tests/fourstate_tb.sv tests/icg_model.sv $(sort $(wildcard $(MODELS_DIR)/*.sv))
+# A level's checks take the bench from its patched tree, since its expectations follow the level's behaviour.
+TESTS_DIR ?= tests
+FOURSTATE_BENCH := $(TESTS_DIR)/fourstate_tb.sv $(TESTS_DIR)/icg_model.sv $(sort $(wildcard $(MODELS_DIR)/*.sv))
 
 .PHONY: fourstate test_fourstate
 
@@ -396,27 +406,48 @@ ci_eco: $(BUILD_DIR)/1_synth.v
 -include scripts/eco.mk
 -include scripts/eco_layout.mk
 
-# SIGN-OFF
-# The command judges the routed block in both modes at every corner. The project's own scripts then cover what it
-# does not measure. Every step runs, and the target fails if any of them failed. SIGNOFF OPEN (every miss listed in
-# signoff/pending) lets the command's step pass, and the verdict is printed.
-SIGNOFF_OUT := build/signoff/$(DESIGN)
+# SIGN-OFF AND RELEASE
+# make signoff builds the three levels to GDS: rev A, then ECO 1 on rev A's final database and ECO 2 (rev B) on
+# ECO 1's. It then runs the command on each level in turn with the release bars (nothing may be open), while the
+# levels' own checks (make level_checks, LEVEL_CHECK_JOBS threads each) run side by side, and last writes the hand-off
+# views of both revisions. Every step runs, and the target fails if any of them failed; a verdict other than
+# SIGNOFF PASS fails the command's step. Each level's run records its figures in runs/signoff.csv, one run at a
+# time. SIGNOFF_FLAGS= runs the command without the release bars and the record, as while working.
+SIGNOFF_FLAGS ?= --release --record
+LEVEL_CHECK_JOBS ?= 2
 OWN_CHECKS := power_sources scan_shift fourstate check_skew check_cells power_ratio bench_assertions copy_slot_proof
 OWN_CHECK_TESTS := test_power_sources test_cell_models test_scan_shift test_fourstate test_fourstate_qualifiers \
   test_check_skew test_check_cells test_power_ratio test_bench_checks test_copy_slot_proof test_pin_order
+SIGNOFF_VIEWS := $(FINAL).gds $(FINAL).spef $(ECO1_DIR)/8_eco.gds $(ECO1_DIR)/8_eco.spef \
+  $(ECO2_DIR)/8_eco.gds $(ECO2_DIR)/8_eco.spef
 
 .PHONY: signoff
 
-signoff: $(FINAL).gds
-	@mkdir -p build/signoff; passed=0; failed=0; \
-	if signoff run signoff/$(DESIGN).toml -D final=$(FINAL) -j $(THREADS) --out $(SIGNOFF_OUT) > build/signoff/$(DESIGN).log 2>&1; \
-	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff run failed"; fi; \
-	tail -1 build/signoff/$(DESIGN).log; \
-	for step in $(OWN_CHECKS) $(OWN_CHECK_TESTS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$step failed"; fi; \
+signoff: $(SIGNOFF_VIEWS)
+	@mkdir -p build/signoff; rm -f build/signoff/*_verdict.txt build/signoff/verdict.txt; \
+	for level in $(LEVELS); do \
+	  ( $(MAKE) --no-print-directory level_checks LEVEL=$$level THREADS=$(LEVEL_CHECK_JOBS) \
+	      > build/signoff/$${level}_checks.log 2>&1; \
+	    echo "$$(tail -1 build/signoff/$${level}_checks.log)" > build/signoff/$${level}_checks_verdict.txt ) & \
 	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	for level in $(LEVELS); do \
+	  case $$level in $(DESIGN)) final=$(FINAL);; $(DESIGN)_eco1) final=$(ECO1_DIR)/8_eco;; *) final=$(ECO2_DIR)/8_eco;; esac; \
+	  if signoff run signoff/$$level.toml -D final=$$final $(SIGNOFF_FLAGS) -j $(THREADS) \
+	      --out build/signoff/$$level > build/signoff/$$level.log 2>&1 \
+	      && tail -1 build/signoff/$$level.log | grep -qx 'SIGNOFF PASS'; \
+	    then echo "PASS signoff $$level"; else echo "FAIL signoff $$level: $$(tail -1 build/signoff/$$level.log)"; fi \
+	    > build/signoff/$${level}_verdict.txt; \
+	  cat build/signoff/$${level}_verdict.txt; \
+	done; \
+	wait; \
+	if $(MAKE) --no-print-directory handoff > build/signoff/handoff.log 2>&1; then echo "PASS handoff"; \
+	  else echo "FAIL handoff: $$(tail -1 build/signoff/handoff.log)"; fi > build/signoff/handoff_verdict.txt; \
+	cat $(foreach level,$(LEVELS),build/signoff/$(level)_verdict.txt build/signoff/$(level)_checks_verdict.txt) \
+	  build/signoff/handoff_verdict.txt | tee build/signoff/verdict.txt; \
+	passed=$$(grep -c -E '^PASS |^level_checks [a-z0-9_]+: [0-9]+ passed, 0 failed$$' build/signoff/verdict.txt); \
+	lines=$$(wc -l < build/signoff/verdict.txt); \
+	echo "signoff: $$passed of 7 steps passed"; \
+	test $$passed -eq 7 -a $$lines -eq 7
 
 # LEVEL CHECKS
 # The own checks of one sign-off level on its final views or patched sources, with every output under the level's
@@ -448,7 +479,7 @@ LEVEL_CHECKS ?= $(OWN_CHECKS) $(LEVEL_CHECK_TESTS) \
   $(if $(filter $(DESIGN),$(LEVEL)),$(filter-out $(LEVEL_CHECK_TESTS),$(OWN_CHECK_TESTS)))
 
 LEVEL_VARIABLES = FINAL=$(LEVEL_FINAL) DESIGN_FILE=$(LEVEL_DESIGN_FILE) RTL_FILES="$(LEVEL_RTL_FILES)" \
-  RTL_DIR=$(LEVEL_SOURCES)rtl TB_DIR=$(LEVEL_SOURCES)tb MODELS_DIR=$(LEVEL_SOURCES)models \
+  RTL_DIR=$(LEVEL_SOURCES)rtl TB_DIR=$(LEVEL_SOURCES)tb MODELS_DIR=$(LEVEL_SOURCES)models TESTS_DIR=$(LEVEL_SOURCES)tests \
   SOURCES_CONFIG=signoff/$(LEVEL).toml SOURCES_DIR=$(LEVEL_CHECKS_DIR)/power_sources \
   FINAL_CHECKS_DIR=$(LEVEL_CHECKS_DIR)/final_checks GATELEVEL_DIR=$(LEVEL_CHECKS_DIR)/gatelevel \
   POWER_DIR=$(LEVEL_CHECKS_DIR)/power FOURSTATE_DIR=$(LEVEL_CHECKS_DIR)/fourstate \
@@ -475,7 +506,7 @@ level_checks:
 	    scan_shift|test_scan_shift) views="$(LEVEL_FINAL).v";; \
 	    power_ratio|test_power_ratio) views="$(LEVEL_FINAL).v $(LEVEL_FINAL).spef";; \
 	    fourstate|bench_assertions|copy_slot_proof|test_fourstate|test_fourstate_qualifiers|test_bench_checks|\
-	    test_copy_slot_proof) views="$(LEVEL_DESIGN_FILE) $(LEVEL_RTL_FILES) $(LEVEL_SOURCES)tb";; \
+	    test_copy_slot_proof) views="$(LEVEL_DESIGN_FILE) $(LEVEL_RTL_FILES) $(LEVEL_SOURCES)tb $(LEVEL_SOURCES)tests";; \
 	    *) views=;; \
 	  esac; \
 	  missing=; \

@@ -280,3 +280,18 @@ diff -ruN a/tb/tlm_ref_model.sv b/tb/tlm_ref_model.sv
      offered[bank].add(cycle, 1, data[23:10]);
      if (data[9]) dropped[bank].add(cycle, 1, 0);
    endfunction
+diff -ruN a/tests/fourstate_tb.sv b/tests/fourstate_tb.sv
+--- a/tests/fourstate_tb.sv
++++ b/tests/fourstate_tb.sv
+@@ -610,8 +610,10 @@
+ 
+     // COUNTERS AND HISTOGRAMS
+     wait_for_edge(LANE_FIRST_EDGE + COUNTER_WINDOW);
++    // Lane 3's cell carries the drop flag: it counts as a packet and adds no bytes.
+     for (int l = 0; l < 4; l++) begin
+-      read_word($sformatf("counter %0d", counter_address(l)), OPC_COUNTER_READ, counter_address(l), 48'd1, 64'(event_bytes[l]));
++      read_word($sformatf("counter %0d", counter_address(l)), OPC_COUNTER_READ, counter_address(l), 48'd1,
++                l == 3 ? 64'd0 : 64'(event_bytes[l]));
+     end
+     read_word("counter 0, no events", OPC_COUNTER_READ, 16'd0, '0, '0);
+     read_word("DROPPED_CELLS of bank 3", OPC_REG_READ, REG_DROPPED_CELLS + 16'd3, '0, 64'd1);

@@ -738,3 +738,38 @@ diff -ruN a/tb/tlm_ref_model.sv b/tb/tlm_ref_model.sv
      end
    endfunction
  
+diff -ruN a/tests/fourstate_tb.sv b/tests/fourstate_tb.sv
+--- a/tests/fourstate_tb.sv
++++ b/tests/fourstate_tb.sv
+@@ -351,7 +351,6 @@
+     `QUALIFIER(u_ls0.add_valid)
+     `QUALIFIER(u_ls0.add_respond)
+     `QUALIFIER(u_ls0.add_clear)
+-    `QUALIFIER(u_ls0.add_uncorrected)
+     `QUALIFIER(u_ls0.write_valid)
+     `QUALIFIER(u_ls0.write_respond)
+     `QUALIFIER(u_ls0.write_clear)
+@@ -365,7 +364,6 @@
+     `QUALIFIER(u_ls1.add_valid)
+     `QUALIFIER(u_ls1.add_respond)
+     `QUALIFIER(u_ls1.add_clear)
+-    `QUALIFIER(u_ls1.add_uncorrected)
+     `QUALIFIER(u_ls1.write_valid)
+     `QUALIFIER(u_ls1.write_respond)
+     `QUALIFIER(u_ls1.write_clear)
+@@ -379,7 +377,6 @@
+     `QUALIFIER(u_ls2.add_valid)
+     `QUALIFIER(u_ls2.add_respond)
+     `QUALIFIER(u_ls2.add_clear)
+-    `QUALIFIER(u_ls2.add_uncorrected)
+     `QUALIFIER(u_ls2.write_valid)
+     `QUALIFIER(u_ls2.write_respond)
+     `QUALIFIER(u_ls2.write_clear)
+@@ -393,7 +390,6 @@
+     `QUALIFIER(u_ls3.add_valid)
+     `QUALIFIER(u_ls3.add_respond)
+     `QUALIFIER(u_ls3.add_clear)
+-    `QUALIFIER(u_ls3.add_uncorrected)
+     `QUALIFIER(u_ls3.write_valid)
+     `QUALIFIER(u_ls3.write_respond)
+     `QUALIFIER(u_ls3.write_clear)

@@ -1,11 +1,11 @@
 # ECO TREES
-# Each level's sources are a copy of the frozen rtl, tb, models, doc and designs with the level's patches applied
-# in order (mesite_tlm_eco2 takes eco1 and then eco2). A hunk that does not apply exactly fails the build. Moved
-# lines are accepted, fuzz is not. The copy's design file is rewritten to name the patched files.
+# Each level's sources are a copy of the frozen rtl, tb, models, doc, designs and tests with the level's patches
+# applied in order (mesite_tlm_eco2 takes eco1 and then eco2). A hunk that does not apply exactly fails the build.
+# Moved lines are accepted, fuzz is not. The copy's design file is rewritten to name the patched files.
 ECO_FROM ?= .
 ECO_ROOT ?= build
 ECO_OUT ?= build/signoff
-ECO_SOURCES := rtl tb models doc designs
+ECO_SOURCES := rtl tb models doc designs tests
 
 .PHONY: eco_src eco1_src eco2_src eco_bench eco1_bench eco2_bench eco_synth eco1_synth eco2_synth test_eco_patch
 

@@ -17,7 +17,7 @@ eco2_layout: $(ECO2_DIR)/8_eco.odb
 
 define eco_layout_run
 	mkdir -p $(1)/logs $(1)/reports
-	BUILD_DIR=$(1) ECO_BASE=$(2) ECO_NETLIST=$(1)/1_synth.v $(TIMED) openroad -no_splash -exit $(3) \
+	BUILD_DIR=$(1) ECO_BASE=$(2) ECO_NETLIST=$(1)/1_synth.v THREADS=$(ROUTE_THREADS) $(TIMED) openroad -no_splash -exit $(3) \
 	  > $(1)/logs/8_eco.log 2>&1 || (tail -20 $(1)/logs/8_eco.log; exit 1)
 	tail -1 $(1)/logs/8_eco.log >> $(1)/reports/8_eco.txt
 	cat $(1)/reports/8_eco.txt
