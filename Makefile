@@ -11,10 +11,10 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-# Placement, clock tree, global and detailed routing and the repairs give results that may depend on the thread
-# count, so each layout stage runs at the count that built the signed-off databases (the logs' ORD-0030 lines):
-# 8 up to global route and for the threshold-voltage swaps, 12 for every stage with a detailed route, the ECO
-# levels' layouts included. THREADS sets the count of everything else (extraction, sign-off, checks, plans).
+# Each layout stage runs at the thread count that built the signed-off databases (the logs' ORD-0030 lines): 8 up
+# to global route and for the threshold-voltage swaps, 12 for every stage with a detailed route, the ECO levels'
+# layouts included. Placement gave the same database at 4 and 8 threads; the routes were not tried at other counts,
+# so none is left to THREADS, which sets the count of everything else (extraction, sign-off, checks, plans).
 FRONT_THREADS := 8
 ROUTE_THREADS := 12
 VT_THREADS := 8

@@ -423,6 +423,22 @@ removes. The four-state bench needs each level's changes, as the main
 bench has them in the patches, so the four-state run on each revision is
 not done.
 
+The four-state bench now belongs to each level's patched tree (``tests``
+joins the copied folders) and both patches carry its changes: ECO 1's
+expects no bytes from lane 3's cell, which carries the drop flag, and one
+packet as before; ECO 2's stops probing ``u_lsN.add_uncorrected``, and the
+status register's sticky and enable bits, now four each, stay probed
+whole. ``make level_checks LEVEL=... LEVEL_CHECKS="fourstate test_fourstate
+test_fourstate_qualifiers"`` (commit a97f175) passed 3 of 3 at ECO 1 and 3
+of 3 at rev B. Then the full own checks ran at ECO 1 on the patched
+bench: ``make level_checks LEVEL=mesite_tlm_eco1 THREADS=2`` (commit
+a97f175) passed 17 of 17 in 952 s, at a peak of 1.8 GB. The same run at
+rev B was cut off with the machine before it ended, and its result is
+not known; the databases it reads went with that machine's build folder.
+At rev B, therefore, only the three four-state checks have been seen to
+pass on the patched bench. The full own checks of each level run again
+within the release run (``make signoff``).
+
 Hand-off
 --------
 

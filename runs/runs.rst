@@ -383,6 +383,50 @@ gives that. Clocks are ideal before the clock tree.
      - n/a
      - 54 added, 10 removed, 6 moved, 12 resized
      - `eco_levels.rst <eco_levels.rst>`__
+   * - own checks at ECO 1 on the patched bench (make level_checks LEVEL=mesite_tlm_eco1)
+     - a97f175
+     - 17 of 17 checks passed, 952 s, 1.8 GB
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `eco_levels.rst <eco_levels.rst>`__
+   * - own checks at rev B on the patched bench (make level_checks LEVEL=mesite_tlm_eco2)
+     - a97f175
+     - cut off with the machine before it ended; only its three four-state checks passed in an earlier subset run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `eco_levels.rst <eco_levels.rst>`__
+   * - first clean release run (make signoff THREADS=9)
+     - a97f175
+     - global route, every stage the same placement as the signed-off build; cut off in the detailed route with the machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 161,334 instances at global route
+     - `release.rst <release.rst>`__
+   * - second clean release run (make signoff THREADS=9)
+     - a97f175
+     - started on the new machine; in progress
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release.rst <release.rst>`__
 
 The function checks of the RTL (bench, mutants, coverage, goals) are in
 `function_checks.rst <function_checks.rst>`_.

@@ -6,7 +6,7 @@ Mesite-TLM is the statistics and link-health telemetry engine of one 64-link qua
 
 The picture shows the final database `11_vt` (the repaired block after its touch-up, the split of its last slow clock leaf and threshold-voltage swaps, scripts of commit 09d103c): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band. The placed block is in [doc/img/mesite_tlm_placed.png](doc/img/mesite_tlm_placed.png).
 
-**Rev A is signed off: SIGNOFF PASS.** The `signoff` command passes every check on the final database `11_vt` (28 checks passed, the rest not applicable; recorded in runs/signoff.csv), with signoff/pending empty, and the project's own checks pass on it. The closure pass rebuilt the power grid (IR drop 1.20% on VDD, 1.77% on VSS against 2%). The post-route repair (`make eco`) mends the clock tree on the routed block's extraction, repairs timing and routes the repaired placement again in full (`8_eco`); the touch-up (`make touch`) repairs what that route left and routes only the changed nets (`9_touch`); the leaf split (`make leaf`) gives the last slow register clock pin a leaf buffer of its own and routes the split leaf incrementally (`10_leaf`); the threshold-voltage swaps (`make vt`) then change 82 cells between the kit's flavours, whose layouts are the same on every routing layer, so the route and its extraction stay: they balance the clock tree (core_clk spread 74.4 ps at SS) and mend setup (+8.2 ps at SS) and hold (+1.4 ps at SS, +5.2 ps at FF). What is not done: `make signoff` has not run from a clean checkout, since the chain holds four detailed routes (the route stage's, the repair's full route and the touch-up's and the leaf split's incremental routes took 2.1, 2.9, 2.7 and 2.6 hours on this machine) and does not finish within eight hours. **Both ECO levels are signed off too.** ECO 1 (`mesite_tlm_eco1`) is transplanted into `11_vt` and ECO 2 into ECO 1's database, which gives rev B (`mesite_tlm_eco2`); each level's recorded sign-off run ends SIGNOFF PASS (29 checks passed, frozen layout included; runs/signoff.csv). ECO 1 adds 69 cells and moves 13, ECO 2 adds 54, removes 10 and moves 6, against the goal of 200 per ECO. Each incremental route now takes about an hour, because the clock spacing rule, which the router cannot read back, is lifted from the wires the edit keeps (runs/eco_levels.rst). `make handoff` wrote both revisions' views, with identical pin order. What is open: release 1.0, which needs one clean `make signoff` over all three levels; the project's own checks at the ECO levels (`make level_checks`) pass except the four-state run, which fails at both ECO levels on its bench, whose expectations and probes are rev A's (a dropped cell's bytes at ECO 1, a qualifier that ECO 2 removes at rev B), so the four-state run on rev B is not done.
+**Rev A is signed off: SIGNOFF PASS.** The `signoff` command passes every check on the final database `11_vt` (28 checks passed, the rest not applicable; recorded in runs/signoff.csv), with signoff/pending empty, and the project's own checks pass on it. The closure pass rebuilt the power grid (IR drop 1.20% on VDD, 1.77% on VSS against 2%). The post-route repair (`make eco`) mends the clock tree on the routed block's extraction, repairs timing and routes the repaired placement again in full (`8_eco`); the touch-up (`make touch`) repairs what that route left and routes only the changed nets (`9_touch`); the leaf split (`make leaf`) gives the last slow register clock pin a leaf buffer of its own and routes the split leaf incrementally (`10_leaf`); the threshold-voltage swaps (`make vt`) then change 82 cells between the kit's flavours, whose layouts are the same on every routing layer, so the route and its extraction stay: they balance the clock tree (core_clk spread 74.4 ps at SS) and mend setup (+8.2 ps at SS) and hold (+1.4 ps at SS, +5.2 ps at FF). What is not done: `make signoff` has not run from a clean checkout, since the chain holds four detailed routes (the route stage's, the repair's full route and the touch-up's and the leaf split's incremental routes took 2.1, 2.9, 2.7 and 2.6 hours on this machine) and does not finish within eight hours. **Both ECO levels are signed off too.** ECO 1 (`mesite_tlm_eco1`) is transplanted into `11_vt` and ECO 2 into ECO 1's database, which gives rev B (`mesite_tlm_eco2`); each level's recorded sign-off run ends SIGNOFF PASS (29 checks passed, frozen layout included; runs/signoff.csv). ECO 1 adds 69 cells and moves 13, ECO 2 adds 54, removes 10 and moves 6, against the goal of 200 per ECO. Each incremental route now takes about an hour, because the clock spacing rule, which the router cannot read back, is lifted from the wires the edit keeps (runs/eco_levels.rst). `make handoff` wrote both revisions' views, with identical pin order. The four-state bench is now patched with each level. The project's own checks (`make level_checks`) passed 19 of 19 at rev A and 17 of 17 at ECO 1; at rev B the three four-state checks passed, 3 of 3, and its full run of 17 checks was cut off with the machine before it ended, so not every own check of rev B has been seen to pass on the patched bench (runs/eco_levels.rst). What is open: release 1.0. `make signoff` is now the release (all three levels to GDS, the command with `--release` on each, every level's own checks, the hand-off); its first run from a clean checkout started at commit a97f175 and was cut off in its first detailed route, when the machine was replaced. The new machine had no build folder, so the signed-off databases are gone too; a second run from the same commit rebuilds them from the committed files (runs/release.rst). The whole chain takes about 16 hours on this machine, so that run spans sessions, going on from its last finished stage.
 
 **RTL freeze.** The RTL is frozen at commit 89e8412, the last commit that changed rtl/ or models/. The first full pass called for no RTL change: its misses lie in the power grid and in repair. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message and in runs/.
 
