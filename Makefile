@@ -171,7 +171,7 @@ $(BUILD_DIR)/8_eco.def $(BUILD_DIR)/8_eco.v: $(BUILD_DIR)/8_eco.odb
 touch: $(BUILD_DIR)/9_touch.odb
 
 $(BUILD_DIR)/touch.sum: FORCE
-	$(call stamp,flow/eco_touch.tcl flow/eco_edit.tcl flow/eco_pins.tcl flow/eco_clock.tcl $(OPENROAD_SCRIPTS))
+	$(call stamp,flow/eco_touch.tcl flow/eco_edit.tcl flow/eco_pins.tcl flow/eco_clock.tcl flow/eco_ndr.tcl flow/eco_transplant.tcl $(OPENROAD_SCRIPTS))
 
 $(BUILD_DIR)/9_touch.odb: $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.spef $(BUILD_DIR)/touch.sum
 	TOUCH_BASE=$(BUILD_DIR)/8_eco.odb TOUCH_OUT=$(BUILD_DIR)/9_touch THREADS=$(ROUTE_THREADS) $(TIMED) openroad -no_splash -exit flow/eco_touch.tcl \
@@ -188,7 +188,7 @@ $(BUILD_DIR)/9_touch.def $(BUILD_DIR)/9_touch.v: $(BUILD_DIR)/9_touch.odb
 leaf: $(BUILD_DIR)/10_leaf.odb
 
 $(BUILD_DIR)/leaf.sum: FORCE
-	$(call stamp,flow/eco_leaf.tcl flow/eco_edit.tcl flow/eco_pins.tcl flow/eco_clock.tcl $(OPENROAD_SCRIPTS))
+	$(call stamp,flow/eco_leaf.tcl flow/eco_edit.tcl flow/eco_pins.tcl flow/eco_clock.tcl flow/eco_ndr.tcl $(OPENROAD_SCRIPTS))
 
 $(BUILD_DIR)/10_leaf.odb: $(BUILD_DIR)/9_touch.odb $(BUILD_DIR)/9_touch.spef $(BUILD_DIR)/leaf.sum
 	LEAF_BASE=$(BUILD_DIR)/9_touch LEAF_OUT=$(BUILD_DIR)/10_leaf THREADS=$(ROUTE_THREADS) $(TIMED) openroad -no_splash -exit flow/eco_leaf.tcl \

@@ -2,6 +2,7 @@ source [file dirname [info script]]/openroad.tcl
 source [file dirname [info script]]/eco_edit.tcl
 source [file dirname [info script]]/eco_pins.tcl
 source [file dirname [info script]]/eco_clock.tcl
+source [file dirname [info script]]/eco_ndr.tcl
 
 # SLOW CLOCK LEAVES ON THE TOUCHED-UP ROUTE
 # A register clock pin that the routed leaf net leaves over the slew target at the slow corner is taken off its leaf
@@ -126,7 +127,8 @@ global_route -end_incremental
 filler_placement [eco_fill_cells]
 check_placement -verbose
 global_connect
-eco_route $report_dir/[file tail $out]_drc.rpt
+# The clock spacing rule is lifted from the nets that keep their wires during the route (flow/eco_ndr.tcl).
+set rules [eco_route_kept_rules $report_dir/[file tail $out]_drc.rpt]
 if {![design_is_routed]} {
   error "some nets are not routed"
 }
@@ -148,4 +150,5 @@ write_db $out.odb
 write_def $out.def
 write_verilog $out.v
 note "cells $counts, fill cells removed $fill_removed, nets unrouted $unrouted"
+note "clock spacing rule during the route: $rules"
 note "script time [expr {[clock seconds] - $start}] s"

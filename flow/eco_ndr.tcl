@@ -9,10 +9,10 @@
 # rerouted the clock nets: on make leaf, 725 of the 843 nets with the rule were rerouted, and the route took
 # 2.6 h for a change of a few nets.
 #
-# The ECO routes therefore take the rule off every net that keeps its wires for the duration of the detailed
-# route, and put it back afterwards. A net that lost its wires keeps the rule and is routed with it. The price
-# is that a new wire laid beside a kept clock wire is held to the default spacing, not the double one; the
-# extraction and the sign-off timing see that coupling like any other.
+# The incremental routes (the touch-up's, the leaf split's and the ECO levels') therefore take the rule off every
+# net that keeps its wires for the duration of the detailed route, and put it back afterwards. A net that lost its
+# wires keeps the rule and is routed with it. The price is that a new wire laid beside a kept clock wire is held to
+# the default spacing, not the double one; the extraction and the sign-off timing see that coupling like any other.
 
 # The shapes of a net's wires as a sorted list of segments, vias and patch anchors, without the rule entries, which the
 # router drops when it writes back a net whose rule was lifted.

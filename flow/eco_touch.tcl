@@ -2,6 +2,8 @@ source [file dirname [info script]]/openroad.tcl
 source [file dirname [info script]]/eco_edit.tcl
 source [file dirname [info script]]/eco_pins.tcl
 source [file dirname [info script]]/eco_clock.tcl
+source [file dirname [info script]]/eco_ndr.tcl
+source [file dirname [info script]]/eco_transplant.tcl
 
 # TOUCH-UP ON THE ROUTED REPAIR
 # The repaired placement, routed in full, is timed on its own extraction. Setup, hold and slew misses left by the
@@ -110,17 +112,25 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 lassign [touch_center_slow_leaves $clock_slew_target] moved_leaves leaf_nets
 if {$moved_leaves} {
+  # Reading an extraction drops the placement estimate of every net it does not name, so the moved leaves' nets
+  # would be timed with no wire. Their estimates are appended to the rest of the extraction in its units, as the
+  # ECO levels do (eco_estimate_changed_nets in flow/eco_transplant.tcl), and the result is read alone.
   set kept_spef $build_dir/[file tail $out]_kept.spef
   if {[eco_spef_without [file rootname $base].spef $kept_spef $leaf_nets] != [llength $leaf_nets]} {
     error "the extraction lacks some of the nets [join $leaf_nets {, }]"
   }
-  estimate_parasitics -placement
+  set estimate [file rootname $kept_spef]_estimate.spef
+  estimate_parasitics -placement -spef_file $estimate
+  set estimated [eco_spef_append [file rootname $estimate]_slow.spef $kept_spef $leaf_nets]
+  if {$estimated != [llength $leaf_nets]} {
+    error "$estimated of the [llength $leaf_nets] moved leaf nets have a placement estimate"
+  }
   # Coupling capacitors to the nets left out warn once each.
   suppress_message STA 1650
   read_spef -corner slow $kept_spef
   read_spef -corner fast $kept_spef
   unsuppress_message STA 1650
-  file delete $kept_spef
+  file delete $kept_spef [file rootname $estimate]_slow.spef [file rootname $estimate]_fast.spef
   read_flow_constraints
 }
 set handle [open $report a]
@@ -171,7 +181,8 @@ global_route -end_incremental
 filler_placement [eco_fill_cells]
 check_placement -verbose
 global_connect
-eco_route $report_dir/[file tail $out]_drc.rpt
+# The clock spacing rule is lifted from the nets that keep their wires during the route (flow/eco_ndr.tcl).
+set rules [eco_route_kept_rules $report_dir/[file tail $out]_drc.rpt]
 if {![design_is_routed]} {
   error "some nets are not routed"
 }
@@ -195,5 +206,6 @@ write_verilog $out.v
 
 set handle [open $report a]
 puts $handle "cells $counts, fill cells removed $fill_removed, nets unrouted $unrouted"
+puts $handle "clock spacing rule during the route: $rules"
 puts $handle "script time [expr {[clock seconds] - $start}] s"
 close $handle

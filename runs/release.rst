@@ -100,3 +100,55 @@ signed-off build gone, its stages are compared with the committed records
 of the signed-off build: the instance counts above, and each stage's
 report figures in ``runs/closure.rst`` and ``runs/eco_levels.rst``.
 
+Touch-up and leaf split with the clock spacing rule lifted
+-----------------------------------------------------------
+
+The stages of this run took longer than the same stages of the first
+clean run, which had the CI dry run and the ECO levels' checks beside it
+(seconds, this run against the first): synthesis 187 against 115,
+floorplan 38 against 20, scan stitching 118 against 83, placement 937
+against 702, clock tree 1,171 against 730, global route 2,043 against
+1,400. The CI dry run ran beside this run's synthesis to clock tree, but
+global route ran alone. If the routes slow down by the same factor of
+about 1.5 (an estimate, not yet measured), rev A's chain takes about
+17 h and the release about 24 h; a stopped stage starts again from its
+inputs, no two of the four routes fit one session of eight hours, and the
+release would need four to five sessions in each of which the build
+folder has to survive.
+
+Two of the four detailed routes are incremental: the touch-up's
+(9,625 s) and the leaf split's (9,355 s). Both still route with the clock
+spacing rule on the clock nets that keep their wires, which the router
+checks at double spacing on every shape after reading them back; that is
+the cause of the markers on kept wires and of the passes that sweep the
+whole die without clearing them (runs/closure.rst, runs/eco_levels.rst).
+The ECO levels' routes, of about the same size, took 3,477 s and 3,718 s
+with the rule lifted. Since the signed-off databases are gone, ``11_vt``
+has to be built and signed off again in any case, so the reason for
+leaving the two stages as they were (keeping ``11_vt`` rebuildable as
+signed off) no longer holds. Both now route through
+``eco_route_kept_rules`` (``flow/eco_ndr.tcl``) and report how many nets
+had the rule lifted and how many of those the router changed.
+
+The touch-up also had the fault that the ECO levels' plans had: after
+moving leaf buffers it estimated every net from the placement and then
+read the extraction without the moved leaves' nets, and reading an
+extraction drops the estimate of every net it does not name. A probe on
+this run's ``6_grt`` (its placement estimate written as a SPEF, two leaf
+nets cut out of it by name) read ``clknet_leaf_0_core_clk_regs`` at
+2.35 fF of wire estimated, 0.00 fF after the cut SPEF was read over the
+estimate (a register clock pin's slew 32.01 ps to 29.39 ps), and 2.35 fF
+again when the estimate's sections of the two nets were appended to the
+cut SPEF in its units and the result read alone. The touch-up now does
+the latter, as the ECO levels do, and stops if a moved leaf's net has no
+estimate. On the signed-off build the touch-up moved three leaf buffers,
+so its repair timed six nets without wire.
+
+The post-route repair (``flow/eco.tcl``) and its full route are
+unchanged: neither reads a partial extraction, and their inputs'
+checksums are the same, so the second run's databases of those stages
+stand. The comment over ``eco_spef_without`` in ``flow/eco_clock.tcl``
+still says that the cut nets keep their estimate; that file is an input
+of the post-route repair, and changing it would make ``make`` build that
+stage again, so it is left as it is and this record corrects it.
+
