@@ -142,24 +142,16 @@ $(BUILD_DIR)/7_route.def $(BUILD_DIR)/7_route.v: $(BUILD_DIR)/7_route.odb
 	test -s $@
 
 # POST-ROUTE REPAIR
-# Setup, hold and slew are repaired on the routed database with the final stage's extraction of it; the repaired
-# placement is then routed again.
+# Setup, hold and slew are repaired on the routed database with the final stage's extraction of it; the changed
+# nets are then routed again incrementally in the same session.
 eco: $(BUILD_DIR)/8_eco.odb
 
 $(BUILD_DIR)/eco.sum: FORCE
-	$(call stamp,flow/eco.tcl flow/eco_edit.tcl flow/eco_clock.tcl $(OPENROAD_SCRIPTS))
+	$(call stamp,flow/eco.tcl flow/eco_edit.tcl flow/eco_clock.tcl flow/eco_pins.tcl flow/eco_ndr.tcl flow/eco_transplant.tcl $(OPENROAD_SCRIPTS))
 
-$(BUILD_DIR)/8_eco_placed.odb: $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef $(BUILD_DIR)/eco.sum
+$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef $(BUILD_DIR)/eco.sum
 	THREADS=$(ROUTE_THREADS) $(TIMED) openroad -no_splash -exit flow/eco.tcl > $(BUILD_DIR)/logs/8_eco.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/8_eco.log; exit 1)
 	tail -1 $(BUILD_DIR)/logs/8_eco.log
-
-# The repaired placement is routed again in a session of its own.
-$(BUILD_DIR)/eco_route.sum: FORCE
-	$(call stamp,flow/eco_route.tcl $(OPENROAD_SCRIPTS))
-
-$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco_placed.odb $(BUILD_DIR)/eco_route.sum
-	THREADS=$(ROUTE_THREADS) $(TIMED) openroad -no_splash -exit flow/eco_route.tcl > $(BUILD_DIR)/logs/8_eco_route.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/8_eco_route.log; exit 1)
-	tail -1 $(BUILD_DIR)/logs/8_eco_route.log
 
 $(BUILD_DIR)/8_eco.def $(BUILD_DIR)/8_eco.v: $(BUILD_DIR)/8_eco.odb
 	test -s $@

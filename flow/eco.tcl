@@ -1,6 +1,9 @@
 source [file dirname [info script]]/openroad.tcl
 source [file dirname [info script]]/eco_edit.tcl
 source [file dirname [info script]]/eco_clock.tcl
+source [file dirname [info script]]/eco_pins.tcl
+source [file dirname [info script]]/eco_ndr.tcl
+source [file dirname [info script]]/eco_transplant.tcl
 
 read_db $build_dir/7_route.odb
 set block [ord::get_db_block]
@@ -58,25 +61,39 @@ set chain_nets [concat $chain_nets $skip_nets]
 incr removed $skipped
 
 # The edits so far change the database directly. Every net is then estimated from the placement and the layer RC,
-# and the extraction, less the nets whose pins changed, replaces the estimate. A net that a later edit touches is
-# estimated again while the others keep their extracted values. A parent net keeps its extraction, in which a new
-# leaf buffer's input stands at the driver.
+# and the extraction, less the nets whose pins changed, replaces the estimate. Reading an extraction drops the
+# estimate of every net that it does not name, so the estimates of the changed nets are appended to it in its
+# units and the result is read alone; read as it stood, the changed nets had no wire at all. A net that a later
+# edit touches is estimated again while the others keep their extracted values. A parent net keeps its
+# extraction, in which a new leaf buffer's input stands at the driver.
+proc eco_read_kept_extraction {names} {
+  global build_dir
+  set kept_spef $build_dir/8_eco_kept.spef
+  set in_spef [eco_spef_without $build_dir/7_route.spef $kept_spef $names]
+  set estimate [file rootname $kept_spef]_estimate.spef
+  estimate_parasitics -placement -spef_file $estimate
+  set existing [llength [lmap name [lsort -unique $names] {expr {[[ord::get_db_block] findNet $name] eq "NULL" ? [continue] : $name}}]]
+  set estimated [eco_spef_append [file rootname $estimate]_slow.spef $kept_spef $names]
+  if {$estimated != $existing} {
+    error "$estimated of the $existing changed nets have a placement estimate"
+  }
+  # Coupling capacitors to the nets left out warn once each.
+  suppress_message STA 1650
+  read_spef -corner slow $kept_spef
+  read_spef -corner fast $kept_spef
+  unsuppress_message STA 1650
+  file delete $kept_spef [file rootname $estimate]_slow.spef [file rootname $estimate]_fast.spef
+  read_flow_constraints
+  puts "extraction read without $in_spef changed nets; $estimated of them estimated from the placement"
+  return $in_spef
+}
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 eco_mark_changed [concat $split_nets $chain_nets]
-estimate_parasitics -placement
-set kept_spef $build_dir/8_eco_kept.spef
 set dropped [concat $split_leaves $chain_nets]
-if {[eco_spef_without $build_dir/7_route.spef $kept_spef $dropped] != [llength $dropped]} {
+if {[eco_read_kept_extraction $dropped] != [llength $dropped]} {
   error "the extraction lacks some of the nets [join $dropped {, }]"
 }
-# Coupling capacitors to the nets left out warn once each.
-suppress_message STA 1650
-read_spef -corner slow $kept_spef
-read_spef -corner fast $kept_spef
-unsuppress_message STA 1650
-file delete $kept_spef
-read_flow_constraints
 report_clock_spread "after $split new leaf buffers and $removed delay buffers removed"
 set inserted [eco_lengthen_early_gates BUFx4_ASAP7_75t_L 25.0]
 report_clock_spread "after $inserted delay buffers inserted"
@@ -85,7 +102,6 @@ report_clock_spread "after $inserted delay buffers inserted"
 # estimated and read again around that edit. The nets of the inserted buffers keep their estimate.
 lassign [eco_promote_late_macros 10.0] promoted macro_nets
 eco_mark_changed $macro_nets
-estimate_parasitics -placement
 set inserted_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match clock_delay_eco_* [$inst getName]]} continue
@@ -95,20 +111,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-eco_spef_without $build_dir/7_route.spef $kept_spef [lsort -unique [concat $split_leaves $chain_nets $inserted_nets]]
-suppress_message STA 1650
-read_spef -corner slow $kept_spef
-read_spef -corner fast $kept_spef
-unsuppress_message STA 1650
-file delete $kept_spef
-read_flow_constraints
+eco_read_kept_extraction [lsort -unique [concat $split_leaves $chain_nets $inserted_nets]]
 report_clock_spread "after $promoted SRAM clock buffers moved up"
 report_slack "clock mended, before repair"
 
 # REPAIR
 repair_design
-# Removing a buffer merges two nets' global routes, which this session does not have.
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+# Removing a buffer merges two nets' global routes, which this session does not have. A pin swap or a clone moves a
+# net to other pins without changing the cells its kept wire ends on, which the incremental route would keep, so
+# neither is used.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 # The hold repair can give up on a few endpoints (RSZ-0064). Each left gets a delay cell in front of it.
 foreach corner {fast slow} {
@@ -132,18 +144,47 @@ if {[info exists ::env(ECO_PLAN_ONLY)]} {
   exit
 }
 
-# PLACEMENT OF THE CHANGES
-# The route follows in a session of its own (flow/eco_route.tcl), which routes every signal net again from this
-# placement. Routing only the changed nets and their neighbours (16,700 of them) stopped twice in the router's third
-# pass on a flop's scan input that the repair had not touched (DRT-1231: a routing window holds a wire ending on the
-# pin but none of the pin's access points), and each of its passes ran longer than the same pass of the first route,
-# which routed every net from global routes and did not stop.
+# PLACEMENT AND ROUTE OF THE CHANGES
+# Only the changed cells move, and only the nets on them, the nets that the clock edits changed and the kept wires
+# that end on a pin on a gcell line (flow/eco_pins.tcl) are routed again; the clock spacing rule is lifted from
+# the nets that keep their wires (flow/eco_ndr.tcl). The first incremental route of this repair, with neither of
+# those, stopped twice on a flop's scan input (DRT-1231) and ran each pass longer than the first route's; routing
+# the repaired placement again in full instead took 2.9 h, against 2.1 h for the first route.
 set fill_removed [eco_clear_fill $changed 3.0]
 eco_legalize $snapshot
 set changed [eco_changed $snapshot]
+set counts [eco_change_counts $snapshot $changed]
+set clock_cells [lmap inst $::eco_clock_touched {expr {[catch {$inst getName}] ? [continue] : $inst}}]
+set unrouted [eco_unroute [lsort -unique [concat $changed $clock_cells]] 0.0]
+set grid_pin_nets [llength [eco_unroute_grid_pins]]
+global_route -end_incremental
+filler_placement [eco_fill_cells]
 check_placement -verbose
-write_db $build_dir/8_eco_placed.odb
+global_connect
+set rules [eco_route_kept_rules $report_dir/8_eco_drc.rpt]
+if {![design_is_routed]} {
+  error "some nets are not routed"
+}
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  error "detailed routing ends with $violations violations, listed in $report_dir/8_eco_drc.rpt"
+}
+check_antennas -report_file $report_dir/8_antennas.txt
+
+# CHECKS
+global_connect
+check_placement -verbose
+check_constraints
+check_macros
+check_supplies 1
+
+# VIEWS
+write_db $build_dir/8_eco.odb
+write_def $build_dir/8_eco.def
+write_verilog $build_dir/8_eco.v
 
 set handle [open $report_dir/8_eco.txt a]
-puts $handle "cells added, resized or moved [llength $changed], fill cells removed $fill_removed"
+puts $handle "cells $counts, fill cells removed $fill_removed"
+puts $handle "nets unrouted: $unrouted on changed cells and clock edits, $grid_pin_nets with a wire ending on a pin on a gcell line"
+puts $handle "clock spacing rule during the route: $rules"
 close $handle

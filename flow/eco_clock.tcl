@@ -137,8 +137,9 @@ proc eco_split_far_sinks {slew_target group_um} {
   return [list $added $leaves [lsort -unique $nets]]
 }
 
-# A copy of a SPEF without the named nets, which keep their placement estimate when it is read. It returns how
-# many of them the SPEF has.
+# A copy of a SPEF without the named nets. It returns how many of them the SPEF has. Reading the copy drops the
+# placement estimate of every net it does not name, so a caller appends the estimates of those nets to it before
+# reading it (eco_spef_append in flow/eco_transplant.tcl).
 proc eco_spef_without {source target names} {
   set dropped_names {}
   foreach name $names {

@@ -144,11 +144,35 @@ the latter, as the ECO levels do, and stops if a moved leaf's net has no
 estimate. On the signed-off build the touch-up moved three leaf buffers,
 so its repair timed six nets without wire.
 
-The post-route repair (``flow/eco.tcl``) and its full route are
-unchanged: neither reads a partial extraction, and their inputs'
-checksums are the same, so the second run's databases of those stages
-stand. The comment over ``eco_spef_without`` in ``flow/eco_clock.tcl``
-still says that the cut nets keep their estimate; that file is an input
-of the post-route repair, and changing it would make ``make`` build that
-stage again, so it is left as it is and this record corrects it.
+Post-route repair routed incrementally
+--------------------------------------
 
+The post-route repair (``flow/eco.tcl``) had the same fault twice: after
+its first clock edits (split leaves, shortened gate chains, skipped delay
+buffers) and again after the inserted delay buffers and the moved SRAM
+clock buffers, it estimated every net from the placement and read the
+routed block's extraction without the changed nets, which left those nets
+with no wire while it balanced the clock and repaired timing. On the
+signed-off build its own estimate of the core_clk spread at SS was 69.5 ps
+and the routed result read 105.1 ps (runs/eco_levels.rst); the touch-up,
+the leaf split and the threshold-voltage swaps then brought it to 74.4 ps.
+Part of that gap also came from routing every net again, clock nets
+included, after the repair. The repair now reads the extraction as the
+touch-up and the ECO levels do (``eco_read_kept_extraction``), and stops
+if a changed net that still exists has no estimate.
+
+Its route was incremental at first; that route stopped twice on a flop's
+scan input (DRT-1231) and ran each pass longer than the first route's, so
+the repaired placement was routed again in full (2.9 h on the earlier
+machine) before either cause was known. Both are now known and handled in
+the ECO levels' routes: kept wires that end on a pin on a gcell line lose
+their wires (``flow/eco_pins.tcl``), and the clock spacing rule is lifted
+from the nets that keep their wires (``flow/eco_ndr.tcl``). The repair now
+legalizes only the changed cells, removes the wires of every net on them,
+of the nets that its clock edits changed and of the grid-pin nets, and
+routes those incrementally in the same session; ``flow/eco_route.tcl`` and
+the ``8_eco_placed`` stage are gone. Its timing repair no longer swaps
+pins or clones gates, since either moves a net to other pins without
+changing the cells that its kept wire ends on. The route stage and
+everything before it are unchanged, so this run's databases up to
+``7_route`` stand.
