@@ -100,6 +100,50 @@ signed-off build gone, its stages are compared with the committed records
 of the signed-off build: the instance counts above, and each stage's
 report figures in ``runs/closure.rst`` and ``runs/eco_levels.rst``.
 
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - peak memory
+     - against the records
+   * - synthesis
+     - 187 s
+     - 0.5 GB
+     - n/a
+   * - floorplan
+     - 38 s
+     - 0.9 GB
+     - n/a
+   * - scan stitching
+     - 118 s
+     - 1.3 GB
+     - 57,638 instances, as before
+   * - placement
+     - 937 s
+     - 3.3 GB
+     - 59,884 instances, as before
+   * - clock tree
+     - 1,171 s
+     - 3.4 GB
+     - 68,196 instances, as before
+   * - global route
+     - 2,043 s
+     - 4.2 GB
+     - 161,334 instances, as before; setup -14.3 ps at SS after repair,
+       the figure of the closure record
+   * - detailed route
+     - running
+     - 38.0 GB so far
+     - first pass at 15,052 markers when it completed its sweep, the
+       figure of the closure record of ``make route`` (commit 3a3c816);
+       22,357 after that pass, 3,164 after the second
+
+The router's first two passes took 57.0 and 80.3 min, against 22 and
+39 min on the earlier machine (closure record); the CI dry run ran beside
+the first 35 min of the first pass. On this machine a detailed route
+therefore takes about twice as long as before.
+
 Touch-up and leaf split with the clock spacing rule lifted
 -----------------------------------------------------------
 
@@ -109,12 +153,12 @@ clean run, which had the CI dry run and the ECO levels' checks beside it
 floorplan 38 against 20, scan stitching 118 against 83, placement 937
 against 702, clock tree 1,171 against 730, global route 2,043 against
 1,400. The CI dry run ran beside this run's synthesis to clock tree, but
-global route ran alone. If the routes slow down by the same factor of
-about 1.5 (an estimate, not yet measured), rev A's chain takes about
-17 h and the release about 24 h; a stopped stage starts again from its
-inputs, no two of the four routes fit one session of eight hours, and the
-release would need four to five sessions in each of which the build
-folder has to survive.
+global route ran alone. The detailed route then ran about twice as slow
+as before (the table above). With the chain as it stood, the four detailed routes
+alone would take about 20 h here; a stopped stage starts again from its
+inputs, no two of the four routes would fit one session of eight hours,
+and the release would need five sessions or more in each of which the
+build folder has to survive.
 
 Two of the four detailed routes are incremental: the touch-up's
 (9,625 s) and the leaf split's (9,355 s). Both still route with the clock
@@ -176,3 +220,15 @@ pins or clones gates, since either moves a net to other pins without
 changing the cells that its kept wire ends on. The route stage and
 everything before it are unchanged, so this run's databases up to
 ``7_route`` stand.
+
+A test of the changed repair on a stand-in database (this run's
+``6_grt`` with its placement estimate written as a SPEF with a name map,
+in a scratch folder, the script copied and cut before the detailed route)
+ran its clock edits, both reads of the extraction (14 nets cut, 11 of them
+still there and estimated; then 52 cut and 88 estimated, the inserted
+delay buffers' nets among them), the repair, the legalization and the
+unrouting (758 cells added, 23 resized, 1,577 nets unrouted) to the route
+without an error, in 1,039 s at 2.9 GB. That database has no detailed
+wires, so the grid-pin scan and the rule lift found nothing there; the
+figures say only that the script runs, not how the repair does on the
+routed block.

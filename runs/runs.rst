@@ -417,15 +417,15 @@ gives that. Clocks are ideal before the clock tree.
      - 161,334 instances at global route
      - `release.rst <release.rst>`__
    * - second clean release run (make signoff THREADS=9)
-     - a97f175
-     - started on the new machine; in progress
+     - a97f175 up to the route; the later stages' scripts changed since (6cfacb2, 9a6a9b0)
+     - started on the new machine; stages to global route as in the records, detailed route in progress
+     - -14.3 at global route (SS)
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
-     - n/a
-     - n/a
+     - 161,334 instances at global route
      - `release.rst <release.rst>`__
 
 The function checks of the RTL (bench, mutants, coverage, goals) are in
