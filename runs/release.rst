@@ -133,16 +133,31 @@ report figures in ``runs/closure.rst`` and ``runs/eco_levels.rst``.
      - 161,334 instances, as before; setup -14.3 ps at SS after repair,
        the figure of the closure record
    * - detailed route
-     - running
-     - 38.0 GB so far
-     - first pass at 15,052 markers when it completed its sweep, the
-       figure of the closure record of ``make route`` (commit 3a3c816);
-       22,357 after that pass, 3,164 after the second
+     - 15,447 s
+     - 39.1 GB
+     - 458,570 um of wire and 672,025 vias, the figures of the closure
+       record of ``make route`` (commit 3a3c816); first pass at 15,052
+       markers when it completed its sweep, as that record gives;
+       22,357, 3,164, 2,187, 102 and then 6, 1 and 0 after the passes
+   * - extraction of the routed block (``7_route.spef``)
+     - 175 s
+     - 2.1 GB
+     - n/a
 
 The router's first two passes took 57.0 and 80.3 min, against 22 and
 39 min on the earlier machine (closure record); the CI dry run ran beside
-the first 35 min of the first pass. On this machine a detailed route
-therefore takes about twice as long as before.
+the first 35 min of the first pass and for 36 min across the third and
+fourth. The route took 4.3 h against 2.1 h: on this machine a detailed
+route takes about twice as long as before. Its wire length and via count
+are those of the closure record; nothing else of the earlier route is left
+to compare.
+
+At 00:32 UTC, when the run reached the post-route repair, a script in the
+release folder stopped that ``make`` (the repair had run for a few
+seconds), pulled the commits with the changed repair, touch-up and leaf
+split into the clone (f19b78c) and started ``make signoff THREADS=9``
+again. It went straight to the repair: every stage before it has the same
+inputs' checksums.
 
 Touch-up and leaf split with the clock spacing rule lifted
 -----------------------------------------------------------

@@ -417,8 +417,8 @@ gives that. Clocks are ideal before the clock tree.
      - 161,334 instances at global route
      - `release.rst <release.rst>`__
    * - second clean release run (make signoff THREADS=9)
-     - a97f175 up to the route; the later stages' scripts changed since (6cfacb2, 9a6a9b0)
-     - started on the new machine; stages to global route as in the records, detailed route in progress
+     - a97f175 up to the route; from the repair on f19b78c (scripts changed in 6cfacb2 and 9a6a9b0)
+     - started on the new machine; stages to the detailed route as in the records (458,570 um, 672,025 vias, 0 markers, 15,447 s); post-route repair started at f19b78c
      - -14.3 at global route (SS)
      - n/a
      - n/a
