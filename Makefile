@@ -156,6 +156,23 @@ $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef $(BUI
 $(BUILD_DIR)/8_eco.def $(BUILD_DIR)/8_eco.v: $(BUILD_DIR)/8_eco.odb
 	test -s $@
 
+# The guards that stop an incremental route on a net without a global route, or without a wire after the detailed
+# route, each stop on a bad input made from the routed database.
+ROUTE_GUARDS_CASE := $(BUILD_DIR)/cases/route_guards
+
+.PHONY: test_eco_route_guards
+
+test_eco_route_guards: $(BUILD_DIR)/7_route.odb
+	rm -rf $(ROUTE_GUARDS_CASE)
+	mkdir -p $(ROUTE_GUARDS_CASE)/reports
+	BUILD_DIR=$(ROUTE_GUARDS_CASE) GUARD_BASE=$(BUILD_DIR)/7_route.odb THREADS=4 \
+	  openroad -no_splash -exit tests/cases/eco_route_guards.tcl > $(ROUTE_GUARDS_CASE)/check.log 2>&1
+	grep -q '^global route guard: 1 nets without a wire have no global route: guard_case_net$$' $(ROUTE_GUARDS_CASE)/check.log
+	grep -q 'Net guard_case_net is not routed' $(ROUTE_GUARDS_CASE)/check.log
+	grep -q '^route guard: some nets are not routed' $(ROUTE_GUARDS_CASE)/check.log
+	rm -f $(ROUTE_GUARDS_CASE)/guard_case_unrouted.odb
+	@echo "both route guards stop on their bad inputs"
+
 # TOUCH-UP
 # Setup, hold and slew left by the full route of the repair are repaired on its extraction, with the clock tree
 # kept, and only the changed nets routed again.

@@ -64,6 +64,7 @@ set unrouted [expr {[eco_unroute $changed 0.0] + [eco_unroute_touched]}]
 incr unrouted [llength [eco_unroute_grid_pins]]
 puts "cells added or moved [llength $changed], fill cells removed $fill_removed, nets unrouted $unrouted"
 global_route -end_incremental
+eco_check_global_routes
 filler_placement [eco_fill_cells]
 check_placement -verbose
 global_connect
@@ -89,9 +90,7 @@ if {[info exists ::env(ECO_PLAN_ONLY)]} {
 # DETAILED ROUTE
 # Kept nets route without their clock spacing rule, which the router cannot read back (flow/eco_ndr.tcl).
 set rules [eco_route_kept_rules $report_dir/8_eco_drc.rpt]
-if {![design_is_routed]} {
-  error "some nets are not routed"
-}
+eco_check_routed $build_dir/8_eco
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
   error "detailed routing ends with $violations violations, listed in $report_dir/8_eco_drc.rpt"

@@ -54,6 +54,11 @@ proc report_clock_spread {title} {
 }
 report_clock_spread "clock as routed"
 set snapshot [eco_snapshot]
+# The incremental global route starts before the first edit, so that it takes every net that an edit creates or
+# changes as new. It began after the first clock edits once, and ten of their new leaf nets, whose pins a re-marking
+# step did not reach, had no global route: the detailed route left them unrouted and the run failed after 74 min.
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
 lassign [eco_split_far_sinks 50.0 15.0] split split_leaves split_nets
 lassign [eco_shorten_late_chains 25.0] removed chain_nets
 lassign [eco_skip_late_delay_buffers] skipped skip_nets
@@ -87,9 +92,6 @@ proc eco_read_kept_extraction {names} {
   puts "extraction read without $in_spef changed nets; $estimated of them estimated from the placement"
   return $in_spef
 }
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
-eco_mark_changed [concat $split_nets $chain_nets]
 set dropped [concat $split_leaves $chain_nets]
 if {[eco_read_kept_extraction $dropped] != [llength $dropped]} {
   error "the extraction lacks some of the nets [join $dropped {, }]"
@@ -101,7 +103,6 @@ report_clock_spread "after $inserted delay buffers inserted"
 # The SRAM clock buffers move last, since the inserted delay buffers shift their gates, and the parasitics are
 # estimated and read again around that edit. The nets of the inserted buffers keep their estimate.
 lassign [eco_promote_late_macros 10.0] promoted macro_nets
-eco_mark_changed $macro_nets
 set inserted_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match clock_delay_eco_* [$inst getName]]} continue
@@ -158,13 +159,12 @@ set clock_cells [lmap inst $::eco_clock_touched {expr {[catch {$inst getName}] ?
 set unrouted [eco_unroute [lsort -unique [concat $changed $clock_cells]] 0.0]
 set grid_pin_nets [llength [eco_unroute_grid_pins]]
 global_route -end_incremental
+eco_check_global_routes
 filler_placement [eco_fill_cells]
 check_placement -verbose
 global_connect
 set rules [eco_route_kept_rules $report_dir/8_eco_drc.rpt]
-if {![design_is_routed]} {
-  error "some nets are not routed"
-}
+eco_check_routed $build_dir/8_eco
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
   error "detailed routing ends with $violations violations, listed in $report_dir/8_eco_drc.rpt"

@@ -421,23 +421,3 @@ proc eco_lengthen_early_gates {delay_buffer buffer_delay} {
   }
   return $inserted
 }
-
-# Nets edited before the incremental global route began are not known to it as changed. Taking one pin off and
-# putting it back marks them, so that they get routes.
-proc eco_mark_changed {names} {
-  set block [ord::get_db_block]
-  set marked 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    foreach term [$net getITerms] {
-      if {[$term isInputSignal]} {
-        $term disconnect
-        $term connect $net
-        incr marked
-        break
-      }
-    }
-  }
-  return $marked
-}

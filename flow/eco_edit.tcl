@@ -118,6 +118,35 @@ proc eco_unroute {insts margin_um} {
   return [dict size $nets]
 }
 
+# A net with two or more pins and no wire must have a global route before the detailed route, which leaves a net
+# without one unrouted and says so only at its end. Run after the incremental global route ends, this stops the
+# stage at once instead, naming the nets.
+proc eco_check_global_routes {} {
+  set missing {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {![llength [$net getGuides]]} {
+      lappend missing [$net getName]
+    }
+  }
+  if {[llength $missing]} {
+    error "[llength $missing] nets without a wire have no global route: [join [lrange $missing 0 19] {, }]"
+  }
+  puts "every net without a wire has a global route"
+}
+
+# After the detailed route every net with two or more pins has a wire. If not, the nets are named in the log and the
+# database is written beside the stage's views as <stem>_unrouted.odb, so that the cause can be read without
+# routing again.
+proc eco_check_routed {stem} {
+  if {[design_is_routed -verbose]} {
+    return
+  }
+  write_db ${stem}_unrouted.odb
+  error "some nets are not routed (named above as ODB-0232); the database is in ${stem}_unrouted.odb"
+}
+
 # Decaps carry M1 shapes, which can sit too close to the pads of vias that the router already dropped on their new
 # neighbours' pins, so the gaps an edit leaves get plain filler.
 proc eco_fill_cells {} {

@@ -124,14 +124,13 @@ set unrouted [eco_unroute $changed 0.0]
 # them kept, the router's third pass stopped on u_ls3.write_valid$_SDFF_PN0_/SE (DRT-1231) after 75 minutes.
 incr unrouted [llength [eco_unroute_grid_pins]]
 global_route -end_incremental
+eco_check_global_routes
 filler_placement [eco_fill_cells]
 check_placement -verbose
 global_connect
 # The clock spacing rule is lifted from the nets that keep their wires during the route (flow/eco_ndr.tcl).
 set rules [eco_route_kept_rules $report_dir/[file tail $out]_drc.rpt]
-if {![design_is_routed]} {
-  error "some nets are not routed"
-}
+eco_check_routed $out
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
   error "detailed routing ends with $violations violations, listed in $report_dir/[file tail $out]_drc.rpt"

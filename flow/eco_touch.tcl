@@ -178,14 +178,13 @@ set changed [eco_changed $snapshot]
 set unrouted [eco_unroute $changed 0.0]
 incr unrouted [llength [eco_unroute_grid_pins]]
 global_route -end_incremental
+eco_check_global_routes
 filler_placement [eco_fill_cells]
 check_placement -verbose
 global_connect
 # The clock spacing rule is lifted from the nets that keep their wires during the route (flow/eco_ndr.tcl).
 set rules [eco_route_kept_rules $report_dir/[file tail $out]_drc.rpt]
-if {![design_is_routed]} {
-  error "some nets are not routed"
-}
+eco_check_routed $out
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
   error "detailed routing ends with $violations violations, listed in $report_dir/[file tail $out]_drc.rpt"
