@@ -61,6 +61,17 @@ foreach net [$block getNets] {
   }
 }
 
+# With no pin over the target nothing is split, and the routed database goes on as it was read: routing only the
+# grid-pin nets again would cost a detailed route (about an hour here) for no change.
+if {![dict size $far]} {
+  note "no register clock pin over $leaf_slew_target ps at the slow corner: nothing split or routed"
+  write_db $out.odb
+  write_def $out.def
+  write_verilog $out.v
+  note "script time [expr {[clock seconds] - $start}] s"
+  exit
+}
+
 set snapshot [eco_snapshot]
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental

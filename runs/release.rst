@@ -247,3 +247,75 @@ without an error, in 1,039 s at 2.9 GB. That database has no detailed
 wires, so the grid-pin scan and the rule lift found nothing there; the
 figures say only that the script runs, not how the repair does on the
 routed block.
+
+The repair on the routed block
+------------------------------
+
+``make signoff THREADS=9`` was started again in the release folder at
+01:11 UTC (2026-12-28, clone at b614e52). It went straight to the repair;
+``reports/8_eco.txt`` of that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS SS / FF
+     - hold WNS FF / SS
+     - core_clk arrival spread at SS (estimate)
+   * - routed, before repair
+     - -40.5 / +193.5 ps
+     - -7.2 / +12.2 ps
+     - 128.8 ps (registers 459.3 to 588.2 ps)
+   * - 30 new leaf buffers, 8 delay buffers removed
+     -
+     -
+     - 106.3 ps
+   * - 14 delay buffers inserted
+     -
+     -
+     - 91.7 ps
+   * - 12 SRAM clock buffers moved up
+     - -68.5 / +168.2 ps
+     - -24.7 / -38.3 ps
+     - 70.6 ps (471.2 to 541.8 ps)
+   * - after repair (4 slew buffers, 59 resized, 9 setup buffers, 12 hold
+       buffers, 1 delay cell), before placement
+     - +1.4 / +183.6 ps
+     - +0.2 / +3.6 ps
+     -
+
+The spread figures are the repair's own, with every changed net estimated
+from the placement; the routed result is read from the next extraction.
+The SRAM timing in them rests on the kit's typical-only SRAM model, so
+they are estimates.
+
+After the legalization and the incremental global route, 1,343 nets with
+two or more pins had no wire (the changed cells' nets, the clock edits'
+nets and the grid-pin nets, as the probe below counted them); 783 clock
+nets had their spacing rule lifted for the route. The incremental detailed route took 53 min at 12 threads with a
+peak of 38.5 GB (passes of 23.4 and 23.7 min, then 3.4, 2.4 and 0.3 min;
+3,425, 276, 179, 5 and 0 markers), against 4.3 h for the full route of the
+same block. It then failed: ``design_is_routed`` found nets without a
+wire, and the stage stopped after 4,423 s without writing a database.
+
+A probe in a scratch folder (the script copied and cut after the
+incremental global route, 845 s) listed every net with two or more pins
+and no wire: 1,333 of them had a global route and 10 had none, all of
+them new clock leaf nets (``clock_split_*_net``) that the first clock
+edit made before ``global_route -start_incremental``. The script marked
+such nets by taking one input pin off the net and putting it back, but a
+new leaf net's only inputs are register clock pins, which the marking
+did not take; the 20 other new leaves were routed because the
+legalization moved their buffers. The incremental global route now starts
+before the first clock edit, so it sees every edit, and the marking step
+is gone. Every incremental route (repair, touch-up, leaf split, both ECO
+levels) now stops right after its global route if a net without a wire
+has no global route (``eco_check_global_routes``), and after its detailed
+route writes ``<stem>_unrouted.odb`` and names the nets if one is left
+unrouted (``eco_check_routed``). ``make test_eco_route_guards`` makes both
+bad inputs from ``7_route.odb`` (a buffer and net made before the
+incremental global route, and a net whose wire is removed) and sees both
+guards stop; it passed in 36 s. The same cut probe with the changed script
+(882 s) reached the same repair figures and passed the new guard.
+
+The repair started again at 02:53 UTC (commit 849418c).
