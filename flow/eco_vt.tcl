@@ -411,6 +411,72 @@ proc path_cells {path} {
   return $cells
 }
 
+# Data slew: the driver of a pin over its slew limit goes one step faster, until no pin is over or the driver has no
+# faster flavour; the hold passes leave those drivers alone. On the route of 9_touch a NAND2x1 drove 24 fF of wire to
+# one pin, 344.5 ps against 320 ps at the slow corner: the touch-up's repair left it, since a larger cell would need
+# a route of its own, and only this stage comes after.
+set slew_fixed {}
+proc slew_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators -digits 1
+  set text [utl::redirectStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line in {"" "max slew"} || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] || [regexp {^-+$} $line]} continue
+    if {[regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+ \(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+      continue
+    }
+    error "slew report line not understood: $line"
+  }
+  return [lsort -unique $pins]
+}
+proc slew_pass {} {
+  global tree_parent slew_fixed
+  set count 0
+  set stuck {}
+  for {set step 0} {$step < 200} {incr step} {
+    set chosen ""
+    foreach name [slew_violators] {
+      if {[dict exists $stuck $name]} continue
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        error "the slew report names $name, which the timer does not find"
+      }
+      set driver ""
+      if {[$pin is_driver]} {
+        set driver $pin
+      } else {
+        foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+          if {[$other is_driver]} {
+            set driver $other
+          }
+        }
+      }
+      set faster ""
+      if {$driver ne "" && [$driver instance] ne "NULL"} {
+        set inst_name [get_full_name [$driver instance]]
+        if {![dict exists $tree_parent $inst_name] && [master_of $inst_name] ni $::macro_masters} {
+          set faster [vt_next [master_of $inst_name] 1]
+        }
+      }
+      if {$faster eq ""} {
+        dict set stuck $name 1
+        continue
+      }
+      set chosen [list $inst_name $faster]
+      break
+    }
+    if {$chosen eq ""} break
+    vt_swap {*}$chosen
+    dict set slew_fixed [lindex $chosen 0] 1
+    incr count
+  }
+  note "slew: $count swaps, [dict size $stuck] pins left with no driver to change"
+  return $count
+}
+
 # Setup: the worst path at the slow corner gets its slowest cell one step faster, until it meets the margin or
 # has no cell left to change; such an endpoint is then left out. Cells slowed for hold are not made faster again.
 set held {}
@@ -491,7 +557,7 @@ proc hold_pass {} {
     foreach floor $floors {
       foreach entry $entries {
         lassign $entry name delay
-        if {[dict exists $refused $name,$floor]} continue
+        if {[dict exists $refused $name,$floor] || [dict exists $::slew_fixed $name]} continue
         set slower [vt_next [master_of $name] -1]
         if {$slower eq ""} continue
         vt_swap $name $slower
@@ -521,6 +587,8 @@ proc hold_pass {} {
   return $count
 }
 
+slew_pass
+report_state "after the slew swaps"
 setup_pass
 report_state "after the setup swaps"
 for {set round 1} {$round <= 3} {incr round} {

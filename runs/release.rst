@@ -319,3 +319,34 @@ guards stop; it passed in 36 s. The same cut probe with the changed script
 (882 s) reached the same repair figures and passed the new guard.
 
 The repair started again at 02:53 UTC (commit 849418c).
+
+That run of the repair ended in 4,285 s (39.4 GB peak) with the figures
+of the first one up to its route (the same clock edits and repair) and
+wrote ``8_eco``: 537 cells added and 52 resized; 1,237 nets unrouted on
+the changed cells and the clock edits and 83 with a wire ending on a pin
+on a gcell line; 783 clock nets routed with the spacing rule lifted, 3 of
+whose wires the router changed. Its detailed route took 47.8 min (passes
+of 21.6 and 21.2 min, then 2.5, 1.9 and 0.6 min; 3,484, 263, 160, 11 and 0
+markers), with the CI dry run beside its first 25 min.
+
+Extracted and timed by the final stage's script (``8_eco_final.txt``):
+setup -48.8 ps at SS and +188.5 ps at FF, hold -5.2 ps at FF and -1.0 ps
+at SS. The touch-up's first report on that extraction gives the core_clk
+arrival spread at SS as routed: 72.1 ps over all 10,964 clock pins
+(registers 69.7 ps, 483.5 to 553.3 ps; SRAMs 54.8 ps), against 105.1 ps
+after the full reroute of the signed-off build's repair. These figures
+rest on the typical-only SRAM model and are estimates for the SRAM pins.
+
+Touch-up (``make`` in the same run, 3,147 s, 40.4 GB peak): no leaf
+buffer moved (no register clock pin over 60 ps at SS); repair to setup
++15.2 ps at SS and hold +2.6 / +4.8 ps on placement estimates of the
+changed nets; 154 cells added, 89 resized, 599 nets unrouted; 843 clock
+nets with the rule lifted, none changed by the router. Detailed route
+40 min (passes of 14.7 and 19.9 min, then 2.0 and 3.2 min; 3,607, 192, 93
+and 0 markers), against 2 h 28 min with the rule kept on the earlier
+machine. ``9_touch_final.txt``: setup -20.2 ps at SS (two endpoints,
+``u_mgmt.slot_data[115]`` and ``[51]``; the third worst is +1.9 ps),
++189.0 ps at FF; hold +2.7 ps at FF and +6.5 ps at SS.
+
+Leaf split: no register clock pin over 66 ps at SS on ``9_touch``, so
+the views were written unchanged (89 s).
