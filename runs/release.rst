@@ -350,3 +350,67 @@ machine. ``9_touch_final.txt``: setup -20.2 ps at SS (two endpoints,
 
 Leaf split: no register clock pin over 66 ps at SS on ``9_touch``, so
 the views were written unchanged (89 s).
+
+Threshold-voltage swaps and a trial of the timing checks
+--------------------------------------------------------
+
+The first ``11_vt`` of this run (commit 269bcb0's scripts, 644 s) changed
+30 cells: 17 leaf and 3 tree swaps brought the core_clk spread from 81.6
+to 73.7 ps at SS (63.1 ps at FF; port registers at most 31.1 ps from the
+mean), and setup swaps took setup from -27.7 to +10.3 ps at SS; hold
++4.2 ps at FF and +10.7 ps at SS. The spread counts the SRAM clock pins,
+whose figures rest on the typical-only SRAM model (estimates). Its
+report listed one data pin over the slew limit, ``_54735_/B`` at 344.5 ps
+against 320 ps at SS: a NAND2x1 (``_54734_``) drives it through 24 fF of
+wire, on the ``u_mgmt.address[3]`` to ``slot_data_hi[68]`` path. The
+touch-up's repair counted it ("pins over the slew limit: 1") and left it.
+
+A trial run of the command's timing group on that database
+(``signoff run signoff/mesite_tlm.toml -D final=build/mesite_tlm/11_vt
+--only timing -j 4``, own ``--out``, no sign-off, 1,677 s) passed slack
+(45 of 45 items; setup +10.3 ps, hold +3.7 ps, 47,920 endpoints timed),
+clocks (16 of 16), sdc (21 of 21), exceptions, corners and parasitics,
+and failed electrical on that pin in both modes at SS (11 of 13 items).
+
+The threshold-voltage stage now gives the driver of a data pin over its
+slew limit one faster flavour at a time before the setup swaps, and the
+hold swaps leave those drivers alone (commit 56d99ef). A trial on this
+run's ``10_leaf`` in a scratch folder made one swap and left no pin over;
+setup and hold were as before. ``make signoff`` was stopped in the ECO 1
+layout (which had begun on the first ``11_vt``), the commit pulled into
+the clone, and the run started again; it rebuilt ``11_vt`` (726 s): 31
+cells changed (26 L to SL, 3 R to L, 2 L to R), no electrical violator
+in its report, setup +10.3 ps at SS and +187.0 ps at FF, hold +4.2 ps at
+FF and +10.8 ps at SS, core_clk spread 73.7 ps at SS. It then wrote the
+GDS and extraction of ``11_vt`` and started the ECO 1 layout.
+
+The first ECO 1 layout on the first ``11_vt``, before it was stopped in
+its detailed route, transplanted ECO 1 (64 new cells, 131 nets touched,
+transplant verified against the patched netlist) and reported 67 cells
+added, 11 moved and 14 resized, 225 nets unrouted (the frozen check's
+figures come from the finished layout only).
+
+Rev B's own checks that read no layout
+--------------------------------------
+
+``make level_checks LEVEL=mesite_tlm_eco2 THREADS=2`` with ``LEVEL_CHECKS``
+set to the seven checks that read the patched sources only (fourstate,
+bench_assertions, copy_slot_proof, test_fourstate,
+test_fourstate_qualifiers, test_bench_checks, test_copy_slot_proof), at
+commit b614e52: 7 passed, 0 failed. The other ten of rev B's checks read
+its final layout, which this run has not built yet.
+
+A trial of the layout checks on the rebuilt ``11_vt``
+-----------------------------------------------------
+
+``signoff run signoff/mesite_tlm.toml -D final=build/mesite_tlm/11_vt
+--only electrical,layout -j 6`` (own ``--out``, no sign-off, 1,131 s, with
+the ECO 1 layout and a CI dry run beside it) on the ``11_vt`` of commit
+56d99ef: electrical 13 of 13 (the slew pin mended), placement 4 of 4,
+grid 7 of 7, macros 15 of 15, power 4 of 4 (187.4 mW), ir 2 of 2 (worst
+drop 1.79%, 12.5 mV), routing 6 of 6 (0 router violations, 455,235 um,
+675,873 vias); antenna not applicable (the kit has no antenna rules).
+Power and IR drop rest on the macros' Liberty and stated power, so they
+are estimates. DRC, LVS, the function, logic and project checks and the
+timing group on this database have not run; the timing group ran on the
+first ``11_vt`` only (above).

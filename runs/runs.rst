@@ -417,15 +417,15 @@ gives that. Clocks are ideal before the clock tree.
      - 161,334 instances at global route
      - `release.rst <release.rst>`__
    * - second clean release run (make signoff THREADS=9)
-     - a97f175 up to the route; from the repair on f19b78c (scripts changed in 6cfacb2 and 9a6a9b0)
-     - started on the new machine; stages to the detailed route as in the records (458,570 um, 672,025 vias, 0 markers, 15,447 s); post-route repair started at f19b78c
-     - -14.3 at global route (SS)
+     - a97f175 up to the route; the repair at b614e52 (failed unrouted), then 849418c; 11_vt at 56d99ef
+     - stages to the detailed route as in the records (458,570 um, 672,025 vias, 0 markers, 15,447 s); repair's incremental route 48 min, touch-up 40 min, leaf split nothing to split; 11_vt rebuilt with the slew swap; ECO layouts, sign-off runs, level checks and hand-off not run yet
+     - +10.3 at 11_vt (SS, flow report)
+     - 0.0
+     - +4.2 at 11_vt (FF, flow report)
      - n/a
+     - 0 router markers after each incremental route
      - n/a
-     - n/a
-     - n/a
-     - n/a
-     - 161,334 instances at global route
+     - n/a (core_clk spread 73.7 ps at SS, estimate; a trial of the timing checks on the first 11_vt passed all but electrical, one data pin's slew, since mended)
      - `release.rst <release.rst>`__
 
 The function checks of the RTL (bench, mutants, coverage, goals) are in
