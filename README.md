@@ -6,7 +6,7 @@ Mesite-TLM is the statistics and link-health telemetry engine of one 64-link qua
 
 The picture shows the signed-off final database `11_vt` (the repaired block after its touch-up, the split of its last slow clock leaf and threshold-voltage swaps, scripts of commit 09d103c): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band. The placed block is in [doc/img/mesite_tlm_placed.png](doc/img/mesite_tlm_placed.png).
 
-**Status: signed off once, release 1.0 open.** Rev A and both ECO levels each have a recorded sign-off run that ended SIGNOFF PASS (runs/signoff.csv): rev A on `11_vt` built by the scripts of commit 09d103c (28 checks passed, the rest not applicable, signoff/pending empty), ECO 1 (`mesite_tlm_eco1`) and rev B (`mesite_tlm_eco2`) on their routed databases built by the scripts of commit 6f0f69a (29 checks passed each, frozen layout included). Those databases went with the build folder when the machine was replaced, and the committed flow no longer rebuilds them bit for bit: the post-route repair now routes only the nets it changed instead of the whole block again, it and the touch-up time the nets they change with their placement estimate instead of with no wire, and the repair's, the touch-up's and the leaf split's routes lift the clock spacing rule from the wires they keep, as the ECO levels' routes do (runs/release.rst). The `11_vt` and ECO databases that `make` builds now are therefore new and not yet signed off; the figures in the tables below are those of the signed-off databases. The release run rebuilt `11_vt` with the changed chain (commit 56d99ef, runs/release.rst): the repair's incremental route took 48 min instead of a full reroute, the routed core_clk spread read 72.1 ps at SS after it (105.1 ps on the signed-off build), and the flow's final report on the new `11_vt` gives setup +10.3 ps at SS, hold +4.2 ps at FF and a spread of 73.7 ps at SS (the SRAM pins' figures are estimates on the typical-only SRAM model). A trial run of the command's timing checks (`--only timing`, no sign-off) on the `11_vt` built just before passed slack, clocks, sdc, exceptions, corners and parasitics and failed electrical on one data pin's slew (344.5 ps against 320 ps at SS), which the threshold-voltage stage now mends. The closure pass rebuilt the power grid (IR drop 1.20% on VDD, 1.77% on VSS against 2%). The post-route repair (`make eco`) mends the clock tree on the routed block's extraction, repairs timing and routes the changed nets again (`8_eco`; on the signed-off build it routed the repaired placement again in full); the touch-up (`make touch`) repairs what that route left and routes only the changed nets (`9_touch`); the leaf split (`make leaf`) gives the last slow register clock pin a leaf buffer of its own and routes the split leaf incrementally (`10_leaf`); the threshold-voltage swaps (`make vt`) then change cells between the kit's flavours, whose layouts are the same on every routing layer, so the route and its extraction stay; on the signed-off `11_vt` they changed 82 cells, balanced the clock tree (core_clk spread 74.4 ps at SS) and mended setup (+8.2 ps at SS) and hold (+1.4 ps at SS, +5.2 ps at FF). ECO 1 is transplanted into `11_vt` and ECO 2 into ECO 1's database, which gives rev B; on the signed-off databases ECO 1 added 69 cells and moved 13, ECO 2 added 54, removed 10 and moved 6, against the goal of 200 per ECO, and `make handoff` wrote both revisions' views, with identical pin order. The four-state bench is now patched with each level. The project's own checks (`make level_checks`) passed 19 of 19 at rev A and 17 of 17 at ECO 1; at rev B the three four-state checks passed, 3 of 3, and its full run of 17 checks was cut off with the machine before it ended; a later run of rev B's seven checks that read no layout (four-state, bench assertions, copy-slot proof and their tests) passed 7 of 7 at commit b614e52, and the ten that read its layout have not run on the patched bench (runs/eco_levels.rst, runs/release.rst). What is open: release 1.0. `make signoff` is the release (all three levels to GDS, the command with `--release` on each, every level's own checks, the hand-off). Its first run from a clean checkout (commit a97f175) was cut off in its first detailed route when the machine was replaced; a second run started on the new machine from the same commit, and goes on from its last finished stage with the changed repair, touch-up and leaf split (runs/release.rst). With the rule in place the touch-up's and the leaf split's routes took 2.7 and 2.6 hours on the earlier machine, most of it in passes over the kept clock wires; the new machine runs a detailed route about twice as slowly (first route 4.3 h), yet with the rule lifted the touch-up's route took 40 min there, and the leaf split had no pin to split. The release run stands at the ECO levels' layouts, which with the three sign-off runs, the level checks and the hand-off are still to run, so the release spans sessions.
+**Status: signed off once, release 1.0 open.** Rev A and both ECO levels each have a recorded sign-off run that ended SIGNOFF PASS (runs/signoff.csv): rev A on `11_vt` built by the scripts of commit 09d103c (28 checks passed, the rest not applicable, signoff/pending empty), ECO 1 (`mesite_tlm_eco1`) and rev B (`mesite_tlm_eco2`) on their routed databases built by the scripts of commit 6f0f69a (29 checks passed each, frozen layout included). Those databases went with the build folder when the machine was replaced, and the committed flow no longer rebuilds them bit for bit: the post-route repair now routes only the nets it changed instead of the whole block again, it and the touch-up time the nets they change with their placement estimate instead of with no wire, and the repair's, the touch-up's and the leaf split's routes lift the clock spacing rule from the wires they keep, as the ECO levels' routes do (runs/release.rst). The `11_vt` and ECO databases that `make` builds now are therefore new and not yet signed off; the figures in the tables below are those of the signed-off databases. The release run rebuilt `11_vt` with the changed chain (commit 56d99ef, runs/release.rst): the repair's incremental route took 48 min instead of a full reroute, the routed core_clk spread read 72.1 ps at SS after it (105.1 ps on the signed-off build), and the flow's final report on the new `11_vt` gives setup +10.3 ps at SS, hold +4.2 ps at FF and a spread of 73.7 ps at SS (the SRAM pins' figures are estimates on the typical-only SRAM model). A trial run of the command's timing checks (`--only timing`, no sign-off) on the `11_vt` built just before passed slack, clocks, sdc, exceptions, corners and parasitics and failed electrical on one data pin's slew (344.5 ps against 320 ps at SS), which the threshold-voltage stage now mends; a trial of the electrical and layout checks on the rebuilt `11_vt` passed all of them (worst IR drop 1.79%, an estimate on the macros' stated power; 0 router violations), while DRC, LVS and the function, logic and project checks have not run on it. The closure pass rebuilt the power grid (IR drop 1.20% on VDD, 1.77% on VSS against 2%). The post-route repair (`make eco`) mends the clock tree on the routed block's extraction, repairs timing and routes the changed nets again (`8_eco`; on the signed-off build it routed the repaired placement again in full); the touch-up (`make touch`) repairs what that route left and routes only the changed nets (`9_touch`); the leaf split (`make leaf`) gives the last slow register clock pin a leaf buffer of its own and routes the split leaf incrementally (`10_leaf`); the threshold-voltage swaps (`make vt`) then change cells between the kit's flavours, whose layouts are the same on every routing layer, so the route and its extraction stay; on the signed-off `11_vt` they changed 82 cells, balanced the clock tree (core_clk spread 74.4 ps at SS) and mended setup (+8.2 ps at SS) and hold (+1.4 ps at SS, +5.2 ps at FF). ECO 1 is transplanted into `11_vt` and ECO 2 into ECO 1's database, which gives rev B; on the signed-off databases ECO 1 added 69 cells and moved 13, ECO 2 added 54, removed 10 and moved 6, against the goal of 200 per ECO, and `make handoff` wrote both revisions' views, with identical pin order. The four-state bench is now patched with each level. The project's own checks (`make level_checks`) passed 19 of 19 at rev A and 17 of 17 at ECO 1; at rev B the three four-state checks passed, 3 of 3, and its full run of 17 checks was cut off with the machine before it ended; a later run of rev B's seven checks that read no layout (four-state, bench assertions, copy-slot proof and their tests) passed 7 of 7 at commit b614e52, and the ten that read its layout have not run on the patched bench (runs/eco_levels.rst, runs/release.rst). What is open: release 1.0. `make signoff` is the release (all three levels to GDS, the command with `--release` on each, every level's own checks, the hand-off). Its first run from a clean checkout (commit a97f175) was cut off in its first detailed route when the machine was replaced; a second run started on the new machine from the same commit, and goes on from its last finished stage with the changed repair, touch-up and leaf split (runs/release.rst). With the rule in place the touch-up's and the leaf split's routes took 2.7 and 2.6 hours on the earlier machine, most of it in passes over the kept clock wires; the new machine runs a detailed route about twice as slowly (first route 4.3 h), yet with the rule lifted the touch-up's route took 40 min there, and the leaf split had no pin to split. The release run stands at the ECO levels' layouts, which with the three sign-off runs, the level checks and the hand-off are still to run, so the release spans sessions.
 
 **RTL freeze.** The RTL is frozen at commit 89e8412, the last commit that changed rtl/ or models/. The first full pass called for no RTL change: its misses lie in the power grid and in repair. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message and in runs/.
 
