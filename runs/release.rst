@@ -414,3 +414,24 @@ Power and IR drop rest on the macros' Liberty and stated power, so they
 are estimates. DRC, LVS, the function, logic and project checks and the
 timing group on this database have not run; the timing group ran on the
 first ``11_vt`` only (above).
+
+ECO 1 layout on the rebuilt ``11_vt``
+-------------------------------------
+
+The ECO 1 layout (``eco/eco1.tcl`` at 56d99ef) ran from 05:54 UTC in
+3,381 s at 39.6 GB, beside the trials above and the CI dry run:
+transplant of 64 new cells (131 nets touched), its new logic repaired
+from setup -192.5 to +38.6 ps (placement estimates of the new nets);
+67 cells added, 0 removed, 11 moved, 14 resized; 225 nets unrouted;
+843 clock nets routed with the spacing rule lifted, none changed; the
+detailed route ended with 0 markers and its guards passed. Its GDS was
+being written when this record was made; its extraction, ECO 2 and the
+rest of the release had not run.
+
+A trial of the frozen check on that database (``signoff run
+signoff/mesite_tlm_eco1.toml -D final=build/mesite_tlm_eco1/8_eco --only
+frozen -j 2``, own ``--out``, 200 s) passed 6 of 7 items: the 11 moved
+cells all match the level's except list, but two names on it
+(``_80362_``, ``place5732``) changed only on the earlier base and match no
+change now, which the check fails. Both are taken off the list; the
+level's sign-off run has not run on this database.

@@ -155,7 +155,7 @@ start = "$start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   "_50304_", "_50307_", "_50310_", "_50649_", "_50669_", "_50682_", "_56726_", "_56728_", "_56733_", "_69942_",
-  "_80362_", "place3849", "place5732",
+  "place3849",
 ]
 reason = "ECO 1's setup repair resizes these cells on the paths from the drop flag through the new gates into the byte adders, and the legalization of the edit moves them by a few sites"
 
