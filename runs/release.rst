@@ -433,5 +433,6 @@ signoff/mesite_tlm_eco1.toml -D final=build/mesite_tlm_eco1/8_eco --only
 frozen -j 2``, own ``--out``, 200 s) passed 6 of 7 items: the 11 moved
 cells all match the level's except list, but two names on it
 (``_80362_``, ``place5732``) changed only on the earlier base and match no
-change now, which the check fails. Both are taken off the list; the
-level's sign-off run has not run on this database.
+change now, which the check fails. Both are taken off the list, and the same trial
+then passed 7 of 7 items (208 s); the level's sign-off run has not run on
+this database.
