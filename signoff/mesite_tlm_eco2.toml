@@ -157,9 +157,9 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   "u_status.sticky[3]*", "u_status.enable[3]*",
   "_53649_", "_53665_", "_53685_", "_53686_", "_54261_", "_54277_", "_54296_", "_54297_", "_54490_", "_54507_",
-  "_50172_", "_50174_", "_53002_", "_53208_", "place4294", "place5363",
+  "_50174_", "place4294", "place5732",
 ]
-reason = "ECO 2 adds the alarm and alarm_enable flops to the status register's ungated clock leaf, the transplant removes ten gates of the response data logic of bits 3 and 19, whose cones it copies anew, and the setup repair of the new logic resizes six cells that the legalization then moves by a few sites"
+reason = "ECO 2 adds the alarm and alarm_enable flops to the status register's ungated clock leaf, the transplant removes ten gates of the response data logic of bits 3 and 19, whose cones it copies anew, and the setup repair of the new logic resizes three cells that the legalization then moves by a few sites"
 
 [[goal]]
 figure = "eco_cells_added_moved"
