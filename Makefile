@@ -417,12 +417,16 @@ ci_eco: $(BUILD_DIR)/1_synth.v
 
 # SIGN-OFF AND RELEASE
 # make signoff builds the three levels to GDS: rev A, then ECO 1 on rev A's final database and ECO 2 (rev B) on
-# ECO 1's. It then runs the command on each level in turn with the release bars (nothing may be open), while the
-# levels' own checks (make level_checks, LEVEL_CHECK_JOBS threads each) run side by side, and last writes the hand-off
-# views of both revisions. Every step runs, and the target fails if any of them failed; a verdict other than
-# SIGNOFF PASS fails the command's step. Each level's run records its figures in runs/signoff.csv, one run at a
-# time. SIGNOFF_FLAGS= runs the command without the release bars and the record, as while working.
-SIGNOFF_FLAGS ?= --release --record
+# ECO 1's. It then runs the command on each level with the release bars (nothing may be open) and the levels' own
+# checks (make level_checks, LEVEL_CHECK_JOBS threads each), all side by side, and last writes the hand-off views
+# of both revisions. Every step runs, and the target fails if any of them failed; a verdict other than
+# SIGNOFF PASS fails the command's step. A release run compares its figures with runs/signoff.csv and writes
+# nothing, so the three levels' runs go side by side (LEVEL_SIGNOFF_JOBS threads each). The command records
+# figures only in a run of its own: after a change that moves them, make record renews runs/signoff.csv (one level
+# at a time, since each run rewrites the file), and the file is committed before make signoff.
+# SIGNOFF_FLAGS= runs the command without the release bars, as while working.
+SIGNOFF_FLAGS ?= --release
+LEVEL_SIGNOFF_JOBS ?= 3
 LEVEL_CHECK_JOBS ?= 2
 OWN_CHECKS := power_sources scan_shift fourstate check_skew check_cells power_ratio bench_assertions copy_slot_proof
 OWN_CHECK_TESTS := test_power_sources test_cell_models test_scan_shift test_fourstate test_fourstate_qualifiers \
@@ -432,7 +436,9 @@ SIGNOFF_VIEWS := $(FINAL).gds $(FINAL).spef $(ECO1_DIR)/8_eco.gds $(ECO1_DIR)/8_
 
 .PHONY: signoff
 
-signoff: $(SIGNOFF_VIEWS)
+# The gate-level cell models are shared by every level's checks; they are built once here, before the levels' checks
+# start side by side, because three makes writing the same file at once leave a level reading half of it.
+signoff: $(SIGNOFF_VIEWS) $(CELL_MODELS)
 	@mkdir -p build/signoff; rm -f build/signoff/*_verdict.txt build/signoff/verdict.txt; \
 	for level in $(LEVELS); do \
 	  ( $(MAKE) --no-print-directory level_checks LEVEL=$$level THREADS=$(LEVEL_CHECK_JOBS) \
@@ -441,12 +447,12 @@ signoff: $(SIGNOFF_VIEWS)
 	done; \
 	for level in $(LEVELS); do \
 	  case $$level in $(DESIGN)) final=$(FINAL);; $(DESIGN)_eco1) final=$(ECO1_DIR)/8_eco;; *) final=$(ECO2_DIR)/8_eco;; esac; \
-	  if signoff run signoff/$$level.toml -D final=$$final $(SIGNOFF_FLAGS) -j $(THREADS) \
-	      --out build/signoff/$$level > build/signoff/$$level.log 2>&1 \
-	      && tail -1 build/signoff/$$level.log | grep -qx 'SIGNOFF PASS'; \
-	    then echo "PASS signoff $$level"; else echo "FAIL signoff $$level: $$(tail -1 build/signoff/$$level.log)"; fi \
-	    > build/signoff/$${level}_verdict.txt; \
-	  cat build/signoff/$${level}_verdict.txt; \
+	  ( if signoff run signoff/$$level.toml -D final=$$final $(SIGNOFF_FLAGS) -j $(LEVEL_SIGNOFF_JOBS) \
+	        --out build/signoff/$$level > build/signoff/$$level.log 2>&1 \
+	        && tail -1 build/signoff/$$level.log | grep -qx 'SIGNOFF PASS'; \
+	      then echo "PASS signoff $$level"; else echo "FAIL signoff $$level: $$(tail -1 build/signoff/$$level.log)"; fi \
+	      > build/signoff/$${level}_verdict.txt; \
+	    cat build/signoff/$${level}_verdict.txt ) & \
 	done; \
 	wait; \
 	if $(MAKE) --no-print-directory handoff > build/signoff/handoff.log 2>&1; then echo "PASS handoff"; \
@@ -457,6 +463,19 @@ signoff: $(SIGNOFF_VIEWS)
 	lines=$$(wc -l < build/signoff/verdict.txt); \
 	echo "signoff: $$passed of 7 steps passed"; \
 	test $$passed -eq 7 -a $$lines -eq 7
+
+# The command's record of each level's main figures (runs/signoff.csv), renewed on the final views of all three
+# levels, one level at a time. It runs the command without the release bars; commit the file afterwards.
+.PHONY: record
+record: $(SIGNOFF_VIEWS)
+	@mkdir -p build/signoff; \
+	for level in $(LEVELS); do \
+	  case $$level in $(DESIGN)) final=$(FINAL);; $(DESIGN)_eco1) final=$(ECO1_DIR)/8_eco;; *) final=$(ECO2_DIR)/8_eco;; esac; \
+	  signoff run signoff/$$level.toml -D final=$$final --record -j $(THREADS) --out build/signoff/record_$$level \
+	    > build/signoff/record_$$level.log 2>&1; \
+	  echo "record $$level: $$(tail -1 build/signoff/record_$$level.log)"; \
+	done; \
+	! grep -L -x 'SIGNOFF PASS' $(foreach level,$(LEVELS),build/signoff/record_$(level).log) | grep .
 
 # LEVEL CHECKS
 # The own checks of one sign-off level on its final views or patched sources, with every output under the level's

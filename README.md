@@ -79,7 +79,8 @@ This is what CI runs (through `.ci/run`). It runs `signoff run --only lock,desig
 | `make leaf` | on `9_touch` with its extraction: a register clock pin over 66 ps at SS gets a leaf buffer of its own on the same parent net, and the split leaf's nets are routed again incrementally, with the clock spacing rule lifted from the nets that keep their wires (`flow/eco_leaf.tcl`, writes `10_leaf`) |
 | `make vt` | on `10_leaf` with its extraction: cells change threshold-voltage flavour only (same layout on every routing layer, no route): slow clock nets get faster drivers, the clock tree is balanced, then setup and hold are mended (`flow/eco_vt.tcl`, writes `11_vt`, the final database) |
 | `make gds` | GDS streamed with KLayout, macros left as empty cells |
-| `make signoff` | the release: all three levels to GDS (rev A, ECO 1 on it, ECO 2 on ECO 1), the `signoff` command on each with `--release --record` (`SIGNOFF_FLAGS=` drops both), each level's own checks (`make level_checks`) side by side, then `make handoff`; passes only when all seven steps pass, the verdicts in `build/signoff/verdict.txt` |
+| `make signoff` | the release: all three levels to GDS (rev A, ECO 1 on it, ECO 2 on ECO 1), the `signoff` command on each with `--release` (`SIGNOFF_FLAGS=` drops it), which compares the figures with the committed runs/signoff.csv, and each level's own checks (`make level_checks`), all side by side, then `make handoff`; passes only when all seven steps pass, the verdicts in `build/signoff/verdict.txt` |
+| `make record` | the command's record of each level's main figures in runs/signoff.csv (`signoff run --record`, no release bars, one level at a time); run after a change that moves them and commit the file before `make signoff` |
 | `make handoff` | for rev A and rev B: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the pin order, in `build/handoff` |
 | `make eco_src`, `make eco_bench`, `make eco_synth` | the ECO levels' patched sources, their bench through sign-off, their synthesis |
 | `make eco1_layout`, `make eco2_layout` | the ECOs transplanted into the routed database of the level before |
@@ -106,7 +107,7 @@ The project's own checks, which `make signoff` runs after the command, each with
 
 The functional SDC sets no slew limit on clock paths, so no clock slew script is needed. The design is flat, so sign-off's timing is the flat timing.
 
-The layout stages run at pinned thread counts, those that built the signed-off databases (8 up to global route and for `make vt`, 12 for every stage with a detailed route, the ECO layouts included), since placement and routing may depend on the count; a detailed route at 12 threads peaks at about 41 GB. `THREADS` (default 4) sets the count of everything else: extraction, the `signoff` command (`make signoff THREADS=9` leaves room for the three levels' own checks at `LEVEL_CHECK_JOBS=2` each on 15 cores) and the checks. Each stage reruns only when the content of its inputs changes, so a `make signoff` that stops goes on from the last finished stage. `build/` is best made a link to a folder outside the checkout.
+The layout stages run at pinned thread counts, those that built the signed-off databases (8 up to global route and for `make vt`, 12 for every stage with a detailed route, the ECO layouts included), since placement and routing may depend on the count; a detailed route at 12 threads peaks at about 41 GB. `THREADS` (default 4) sets the count of everything else: extraction, the `signoff` command of `make record`, and the checks; `make signoff` gives each level's release run `LEVEL_SIGNOFF_JOBS` (default 3) and each level's own checks `LEVEL_CHECK_JOBS` (default 2), 15 threads in all. Each stage reruns only when the content of its inputs changes, so a `make signoff` that stops goes on from the last finished stage. `build/` is best made a link to a folder outside the checkout.
 
 ## Repository
 
