@@ -421,12 +421,14 @@ ci_eco: $(BUILD_DIR)/1_synth.v
 # checks (make level_checks, LEVEL_CHECK_JOBS threads each), all side by side, and last writes the hand-off views
 # of both revisions. Every step runs, and the target fails if any of them failed; a verdict other than
 # SIGNOFF PASS fails the command's step. A release run compares its figures with runs/signoff.csv and writes
-# nothing, so the three levels' runs go side by side (LEVEL_SIGNOFF_JOBS threads each). The command records
+# nothing, so the levels' runs go side by side, at most LEVEL_SIGNOFF_RUNS at once (a run holds up to 14 GB) with
+# LEVEL_SIGNOFF_JOBS threads each. The command records
 # figures only in a run of its own: after a change that moves them, make record renews runs/signoff.csv (one level
 # at a time, since each run rewrites the file), and the file is committed before make signoff.
 # SIGNOFF_FLAGS= runs the command without the release bars, as while working.
 SIGNOFF_FLAGS ?= --release
-LEVEL_SIGNOFF_JOBS ?= 3
+LEVEL_SIGNOFF_RUNS ?= 2
+LEVEL_SIGNOFF_JOBS ?= 4
 LEVEL_CHECK_JOBS ?= 2
 OWN_CHECKS := power_sources scan_shift fourstate check_skew check_cells power_ratio bench_assertions copy_slot_proof
 OWN_CHECK_TESTS := test_power_sources test_cell_models test_scan_shift test_fourstate test_fourstate_qualifiers \
@@ -445,14 +447,17 @@ signoff: $(SIGNOFF_VIEWS) $(CELL_MODELS)
 	      > build/signoff/$${level}_checks.log 2>&1; \
 	    echo "$$(tail -1 build/signoff/$${level}_checks.log)" > build/signoff/$${level}_checks_verdict.txt ) & \
 	done; \
+	runs=; \
 	for level in $(LEVELS); do \
+	  while [ $$(for run in $$runs; do kill -0 $$run 2>/dev/null && echo $$run; done | wc -l) -ge $(LEVEL_SIGNOFF_RUNS) ]; \
+	    do sleep 20; done; \
 	  case $$level in $(DESIGN)) final=$(FINAL);; $(DESIGN)_eco1) final=$(ECO1_DIR)/8_eco;; *) final=$(ECO2_DIR)/8_eco;; esac; \
 	  ( if signoff run signoff/$$level.toml -D final=$$final $(SIGNOFF_FLAGS) -j $(LEVEL_SIGNOFF_JOBS) \
 	        --out build/signoff/$$level > build/signoff/$$level.log 2>&1 \
 	        && tail -1 build/signoff/$$level.log | grep -qx 'SIGNOFF PASS'; \
 	      then echo "PASS signoff $$level"; else echo "FAIL signoff $$level: $$(tail -1 build/signoff/$$level.log)"; fi \
 	      > build/signoff/$${level}_verdict.txt; \
-	    cat build/signoff/$${level}_verdict.txt ) & \
+	    cat build/signoff/$${level}_verdict.txt ) & runs="$$runs $$!"; \
 	done; \
 	wait; \
 	if $(MAKE) --no-print-directory handoff > build/signoff/handoff.log 2>&1; then echo "PASS handoff"; \

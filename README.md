@@ -107,7 +107,7 @@ The project's own checks, which `make signoff` runs after the command, each with
 
 The functional SDC sets no slew limit on clock paths, so no clock slew script is needed. The design is flat, so sign-off's timing is the flat timing.
 
-The layout stages run at pinned thread counts, those that built the signed-off databases (8 up to global route and for `make vt`, 12 for every stage with a detailed route, the ECO layouts included), since placement and routing may depend on the count; a detailed route at 12 threads peaks at about 41 GB. `THREADS` (default 4) sets the count of everything else: extraction, the `signoff` command of `make record`, and the checks; `make signoff` gives each level's release run `LEVEL_SIGNOFF_JOBS` (default 3) and each level's own checks `LEVEL_CHECK_JOBS` (default 2), 15 threads in all. Each stage reruns only when the content of its inputs changes, so a `make signoff` that stops goes on from the last finished stage. `build/` is best made a link to a folder outside the checkout.
+The layout stages run at pinned thread counts, those that built the signed-off databases (8 up to global route and for `make vt`, 12 for every stage with a detailed route, the ECO layouts included), since placement and routing may depend on the count; a detailed route at 12 threads peaks at about 41 GB. `THREADS` (default 4) sets the count of everything else: extraction, the `signoff` command of `make record`, and the checks; `make signoff` runs at most `LEVEL_SIGNOFF_RUNS` (default 2) levels' release runs at once, since one run of the command holds up to 14 GB, each with `LEVEL_SIGNOFF_JOBS` (default 4) threads, beside the three levels' own checks at `LEVEL_CHECK_JOBS` (default 2) each. Each stage reruns only when the content of its inputs changes, so a `make signoff` that stops goes on from the last finished stage. `build/` is best made a link to a folder outside the checkout.
 
 ## Repository
 
