@@ -434,7 +434,7 @@ OWN_CHECKS := power_sources scan_shift fourstate check_skew check_cells power_ra
 OWN_CHECK_TESTS := test_power_sources test_cell_models test_scan_shift test_fourstate test_fourstate_qualifiers \
   test_check_skew test_check_cells test_power_ratio test_bench_checks test_copy_slot_proof test_pin_order
 SIGNOFF_VIEWS := $(FINAL).gds $(FINAL).spef $(ECO1_DIR)/8_eco.gds $(ECO1_DIR)/8_eco.spef \
-  $(ECO2_DIR)/8_eco.gds $(ECO2_DIR)/8_eco.spef
+  $(ECO2_DIR)/9_vt.gds $(ECO2_DIR)/9_vt.spef
 
 .PHONY: signoff
 
@@ -451,7 +451,7 @@ signoff: $(SIGNOFF_VIEWS) $(CELL_MODELS)
 	for level in $(LEVELS); do \
 	  while [ $$(for run in $$runs; do kill -0 $$run 2>/dev/null && echo $$run; done | wc -l) -ge $(LEVEL_SIGNOFF_RUNS) ]; \
 	    do sleep 20; done; \
-	  case $$level in $(DESIGN)) final=$(FINAL);; $(DESIGN)_eco1) final=$(ECO1_DIR)/8_eco;; *) final=$(ECO2_DIR)/8_eco;; esac; \
+	  case $$level in $(DESIGN)) final=$(FINAL);; $(DESIGN)_eco1) final=$(ECO1_DIR)/8_eco;; *) final=$(ECO2_DIR)/9_vt;; esac; \
 	  ( if signoff run signoff/$$level.toml -D final=$$final $(SIGNOFF_FLAGS) -j $(LEVEL_SIGNOFF_JOBS) \
 	        --out build/signoff/$$level > build/signoff/$$level.log 2>&1 \
 	        && tail -1 build/signoff/$$level.log | grep -qx 'SIGNOFF PASS'; \
@@ -475,7 +475,7 @@ signoff: $(SIGNOFF_VIEWS) $(CELL_MODELS)
 record: $(SIGNOFF_VIEWS)
 	@mkdir -p build/signoff; \
 	for level in $(LEVELS); do \
-	  case $$level in $(DESIGN)) final=$(FINAL);; $(DESIGN)_eco1) final=$(ECO1_DIR)/8_eco;; *) final=$(ECO2_DIR)/8_eco;; esac; \
+	  case $$level in $(DESIGN)) final=$(FINAL);; $(DESIGN)_eco1) final=$(ECO1_DIR)/8_eco;; *) final=$(ECO2_DIR)/9_vt;; esac; \
 	  signoff run signoff/$$level.toml -D final=$$final --record -j $(THREADS) --out build/signoff/record_$$level \
 	    > build/signoff/record_$$level.log 2>&1; \
 	  echo "record $$level: $$(tail -1 build/signoff/record_$$level.log)"; \
@@ -498,7 +498,7 @@ LEVEL_FINAL ?= $(FINAL)
 LEVEL_TREE := .
 LEVEL_SOURCES :=
 else
-LEVEL_FINAL ?= $(ECO_ROOT)/$(LEVEL)/8_eco
+LEVEL_FINAL ?= $(ECO_ROOT)/$(LEVEL)/$(if $(filter $(DESIGN)_eco2,$(LEVEL)),9_vt,8_eco)
 LEVEL_TREE := $(ECO_ROOT)/$(LEVEL)/src
 LEVEL_SOURCES := $(LEVEL_CHECKS_DIR)/src/
 endif

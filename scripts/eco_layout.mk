@@ -51,7 +51,7 @@ $(ECO1_DIR)/8_eco.spef $(ECO2_DIR)/8_eco.spef: %/8_eco.spef: %/8_eco.odb flow/fi
 # FINAL: the level's layout rule would then take the level's own database as its base and run the edit again.
 .PHONY: eco1_gds eco2_gds
 eco1_gds: $(ECO1_DIR)/8_eco.gds
-eco2_gds: $(ECO2_DIR)/8_eco.gds
+eco2_gds: $(ECO2_DIR)/9_vt.gds
 
 $(ECO1_DIR)/8_eco.gds $(ECO2_DIR)/8_eco.gds: %/8_eco.gds: %/8_eco.def
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
@@ -61,6 +61,43 @@ $(ECO1_DIR)/8_eco.gds $(ECO2_DIR)/8_eco.gds: %/8_eco.gds: %/8_eco.def
 	  -r $(FLOW_HOME)/util/def2stream.py > $*/logs/8_eco_gds.log 2>&1 || (tail -20 $*/logs/8_eco_gds.log; exit 1)
 	! grep -q '^\[ERROR' $*/logs/8_eco_gds.log
 	tail -1 $*/logs/8_eco_gds.log
+
+$(ECO2_DIR)/9_vt.gds: $(ECO2_DIR)/9_vt.def
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(ECO2_DIR)/klayout.lyt --lef-files $(KIT_LEF) --reference-dir $(ECO2_DIR)/
+	GDS_ALLOW_EMPTY='fake.*' $(TIMED) klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< -rd in_files="$(KIT_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO2_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO2_DIR)/logs/9_vt_gds.log 2>&1 || (tail -20 $(ECO2_DIR)/logs/9_vt_gds.log; exit 1)
+	! grep -q '^\[ERROR' $(ECO2_DIR)/logs/9_vt_gds.log
+	tail -1 $(ECO2_DIR)/logs/9_vt_gds.log
+
+# REV B'S THRESHOLD-VOLTAGE SWAPS
+# ECO 2's route leaves its new read-data paths longer than the placement estimate that its repair timed them on (on
+# the release run's ECO 1 database, its 8_eco read -44.4 ps of setup at SS in the final report, at four response
+# flops). Rev B's last stage is therefore the data-path part of rev A's last stage: cells change threshold-voltage
+# flavour only, on the routed database and its extraction, and the clock tree stays as ECO 1 left it. 9_vt is rev B's
+# final database.
+.PHONY: eco2_vt
+eco2_vt: $(ECO2_DIR)/9_vt.odb
+
+$(ECO2_DIR)/vt.sum: FORCE
+	@mkdir -p $(ECO2_DIR)/logs
+	@md5sum flow/eco_level_vt.tcl flow/eco_vt.tcl $(OPENROAD_SCRIPTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO2_DIR)/9_vt.odb: $(ECO2_DIR)/8_eco.odb $(ECO2_DIR)/8_eco.spef $(ECO2_DIR)/vt.sum
+	BUILD_DIR=$(ECO2_DIR) VT_BASE=$(ECO2_DIR)/8_eco VT_OUT=$(ECO2_DIR)/9_vt THREADS=$(VT_THREADS) $(TIMED) \
+	  openroad -no_splash -exit flow/eco_level_vt.tcl > $(ECO2_DIR)/logs/9_vt.log 2>&1 \
+	  || (tail -20 $(ECO2_DIR)/logs/9_vt.log; exit 1)
+	tail -1 $(ECO2_DIR)/logs/9_vt.log
+
+$(ECO2_DIR)/9_vt.def $(ECO2_DIR)/9_vt.v: $(ECO2_DIR)/9_vt.odb
+	test -s $@
+
+$(ECO2_DIR)/9_vt.spef: $(ECO2_DIR)/9_vt.odb flow/final.tcl flow/extract.tcl
+	BUILD_DIR=$(ECO2_DIR) FINAL=$(ECO2_DIR)/9_vt $(TIMED) openroad -no_splash -exit flow/final.tcl \
+	  > $(ECO2_DIR)/logs/9_vt_final.log 2>&1 || (tail -20 $(ECO2_DIR)/logs/9_vt_final.log; exit 1)
+	tail -1 $(ECO2_DIR)/logs/9_vt_final.log
 
 # PLAN ONLY
 # The same scripts with ECO_PLAN_ONLY set stop before the detailed route and write 8_eco_plan.odb with the list of

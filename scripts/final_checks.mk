@@ -52,7 +52,7 @@ test_check_cells:
 # written, and the SPEF of the one RC corner goes out once for each library corner. The abstract, the SDC of each
 # mode, one Liberty model per corner and the pin order come from sessions of their own. The models are timed from
 # a copy of the functional SDC without its set_driving_cell line.
-ECO2_FINAL ?= build/mesite_tlm_eco2/8_eco
+ECO2_FINAL ?= build/mesite_tlm_eco2/9_vt
 HANDOFF_WORK := $(FINAL_CHECKS_DIR)/handoff
 HANDOFF_REVISIONS := rev_a=$(FINAL) rev_b=$(ECO2_FINAL)
 HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v $(DESIGN)_slow.spef \

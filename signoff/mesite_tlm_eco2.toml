@@ -3,7 +3,7 @@ design = "build/mesite_tlm_eco2/src/designs/mesite_tlm.json"
 patience = 4
 
 [vars]
-final = "build/mesite_tlm_eco2/8_eco"
+final = "build/mesite_tlm_eco2/9_vt"  # the routed ECO 2 after its data-path flavour swaps
 start = "build/mesite_tlm_eco1/8_eco"  # rev A with ECO 1
 
 [files]
