@@ -173,6 +173,28 @@ test_eco_route_guards: $(BUILD_DIR)/7_route.odb
 	rm -f $(ROUTE_GUARDS_CASE)/guard_case_unrouted.odb
 	@echo "both route guards stop on their bad inputs"
 
+# The ECO levels' flavour stage (flow/eco_level_vt.tcl) runs on stand-ins for the threshold-voltage script and the
+# session: a swap of a data cell passes and writes the views, with the clock-tree section cut; a swap of a
+# clock-tree cell stops before the views; a script without the section comments stops before anything runs.
+LEVEL_VT_CASE := build/cases/eco_level_vt
+
+.PHONY: test_eco_level_vt
+
+test_eco_level_vt:
+	rm -rf $(LEVEL_VT_CASE)
+	for case in data tree markers; do mkdir -p $(LEVEL_VT_CASE)/$$case; \
+	  cp flow/eco_level_vt.tcl tests/cases/eco_level_vt/openroad.tcl tests/cases/eco_level_vt/eco_vt.tcl $(LEVEL_VT_CASE)/$$case/; done
+	sed -i '/^# DATA PATHS$$/d' $(LEVEL_VT_CASE)/markers/eco_vt.tcl
+	SWAPPED_CELL=_12345_ tclsh $(LEVEL_VT_CASE)/data/eco_level_vt.tcl > $(LEVEL_VT_CASE)/data/check.log 2>&1
+	test -e $(LEVEL_VT_CASE)/data/views_written
+	! SWAPPED_CELL=clkbuf_leaf_1 tclsh $(LEVEL_VT_CASE)/tree/eco_level_vt.tcl > $(LEVEL_VT_CASE)/tree/check.log 2>&1
+	grep -q 'clock-tree cell clkbuf_leaf_1 changed flavour on an ECO level' $(LEVEL_VT_CASE)/tree/check.log
+	test ! -e $(LEVEL_VT_CASE)/tree/views_written
+	! SWAPPED_CELL=_12345_ tclsh $(LEVEL_VT_CASE)/markers/eco_level_vt.tcl > $(LEVEL_VT_CASE)/markers/check.log 2>&1
+	grep -q 'no longer has the section comments' $(LEVEL_VT_CASE)/markers/check.log
+	test ! -e $(LEVEL_VT_CASE)/markers/views_written
+	@echo "the ECO levels' flavour stage cuts the clock-tree section, stops on a clock-tree swap and on a changed script"
+
 # TOUCH-UP
 # Setup, hold and slew left by the full route of the repair are repaired on its extraction, with the clock tree
 # kept, and only the changed nets routed again.
@@ -398,10 +420,11 @@ ci_flow:
 ci_early: $(BUILD_DIR)/3_scan.odb
 	signoff run signoff/$(DESIGN).toml --early $< -j $(THREADS) --out build/signoff/ci_early
 
-# The ECO levels: the patch tree's failing case, each level's bench on its patched tree, and the early sign-off of
-# each level on its patched RTL synthesized with the base netlist's register names.
+# The ECO levels: the patch tree's failing case, the failing cases of the levels' flavour stage, each level's bench
+# on its patched tree, and the early sign-off of each level on its patched RTL synthesized with the base netlist's
+# register names.
 ci_eco: $(BUILD_DIR)/1_synth.v
-	$(MAKE) test_eco_patch eco1_bench eco2_bench eco1_synth eco2_synth
+	$(MAKE) test_eco_patch test_eco_level_vt eco1_bench eco2_bench eco1_synth eco2_synth
 	for level in 1 2; do \
 	  signoff run signoff/$(DESIGN)_eco$$level.toml --early $(ECO_ROOT)/$(DESIGN)_eco$$level/1_synth.v -j $(THREADS) \
 	    --out build/signoff/ci_eco$${level}_early || exit 1; \

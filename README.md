@@ -60,7 +60,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only a
 make ci
 ```
 
-This is what CI runs (through `.ci/run`). It runs `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset checks with their failing cases, the copy-slot proof and its failing case, the flow through global placement and scan stitching with the floorplan check and its failing case, and `signoff run --early` on the stitched database; for both ECO levels, the patch tree's failing case, the bench on the patched tree and `signoff run --early` on the patched, synthesized netlist. It then prints the number of steps passed and failed.
+This is what CI runs (through `.ci/run`). It runs `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset checks with their failing cases, the copy-slot proof and its failing case, the flow through global placement and scan stitching with the floorplan check and its failing case, and `signoff run --early` on the stitched database; for both ECO levels, the patch tree's failing case, the failing cases of the levels' flavour stage (`make test_eco_level_vt`), the bench on the patched tree and `signoff run --early` on the patched, synthesized netlist. It then prints the number of steps passed and failed.
 
 ## Building
 
