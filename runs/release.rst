@@ -436,3 +436,54 @@ cells all match the level's except list, but two names on it
 change now, which the check fails. Both are taken off the list, and the same trial
 then passed 7 of 7 items (208 s); the level's sign-off run has not run on
 this database.
+
+ECO 2 layout on the rebuilt ECO 1
+---------------------------------
+
+``make signoff THREADS=9`` at commit 8c9e356 went on from ECO 1's GDS and
+extraction. The ECO 2 layout (``eco/eco2.tcl``) ran in 3,170 s at 38.7 GB:
+48 new cells and the two new flops transplanted (126 nets touched), ten
+gates of the response data logic removed; 53 cells added, 10 removed,
+3 moved, 4 resized; 193 nets unrouted; 843 clock nets routed with the
+spacing rule lifted, none changed; detailed route 1,123 -> 62 -> 68 ->
+7 -> 1 -> 0 markers. Its repair had timed the new logic at +15.9 ps of
+setup on placement estimates; the flow's final report on the routed
+``8_eco`` read setup -44.4 ps at SS (four endpoints, 141.4 ps in all),
+hold +3.8 ps at FF and +10.9 ps at SS.
+
+The four misses are the response flops ``u_mgmt.slot_data[3]``, ``[19]``,
+``[67]`` and ``[83]``, the two status bits that ECO 2 fills, in both
+64-bit words. Their path at SS (own probe, report_checks on ``8_eco`` and
+its extraction) starts at ``u_hist3.write_respond``, goes through the
+response select (``_50181_``, AND4x2, 99.1 ps) and its buffer tree
+(``place4294`` fanout 55, ``place4293`` fanout 42, ``load_slew16237``, an
+R-flavour BUFx16f with fanout 41, 63.7 ps), and ends in the two new gates
+of each bit (``eco2__55473_`` AOI22x1 76.7 ps into 14.1 fF, then
+``eco2__55474_`` NOR2x2 70.6 ps into 13.4 fF): the new gates sit further
+from the flops than the gates they replace, and their routed wires are
+longer than the estimate.
+
+A trial of the frozen check on ``8_eco`` (``--only frozen``, own ``--out``,
+194 s) failed 5 of 7 items: ``place5732`` moved and was not listed, and
+four listed names (``_50172_``, ``_53002_``, ``_53208_``, ``place5363``)
+changed only on the earlier base. The list now names the three moved
+cells (``_50174_``, ``place4294``, ``place5732``); the same trial then
+passed 7 of 7 (191 s).
+
+Rev B's flavour stage
+---------------------
+
+Rev B's last stage is now ``make eco2_vt`` (``flow/eco_level_vt.tcl``,
+writes ``9_vt``): the data-path part of rev A's threshold-voltage stage
+on the routed ``8_eco`` and its extraction, with the clock-tree section
+cut, since an ECO level keeps its clock tree. ``make test_eco_level_vt``
+sees it stop on a swapped clock-tree cell and on a script without its
+section comments, and pass a data swap with the clock section cut.
+On the release run's ``8_eco`` (322 s, 2.2 GB): 8 setup swaps, then 4 hold
+swaps; 12 cells changed (7 L to SL, 1 R to L, 3 L to R, 1 SL to L, counting
+repeats), no clock-tree cell, no electrical violator; setup +10.5 ps at SS
+and +185.3 ps at FF, hold +4.5 ps at FF and +10.9 ps at SS; core_clk
+spread 75.9 ps at SS and 64.4 ps at FF (estimates, typical-only SRAM
+model). The flow's final report on ``9_vt`` (209 s) gives the same
+figures. A trial of the frozen check on ``9_vt`` (own ``--out``, 172 s)
+passed 7 of 7: a change of flavour keeps every cell's place.
