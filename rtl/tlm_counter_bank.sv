@@ -50,6 +50,7 @@ module tlm_counter_bank
   logic         sweep_request;
   logic         sweep_skip;
   logic [2:0]   slots_used;
+  logic [2:0]   slots_kept;      // slots still taken after this cycle's returns
   logic         slots_for_event;
   logic         slots_for_extra;
 
@@ -63,7 +64,7 @@ module tlm_counter_bank
   logic [3:0] masked_request;
   logic [3:0] pick_from;
   logic [3:0] rr_grant;
-  logic [1:0] event_run;         // event grants in a row
+  logic [1:0] busy_run;          // event and management grants in a row
   logic       overdue_request;
   logic       forced;
   logic       grant_sweep;
@@ -154,7 +155,11 @@ module tlm_counter_bank
   assign copy_overdue = &copy_age;
   assign sweep_open = copy_pending && copy_age != 8'd0 && !any_old_head;
   assign slots_for_event = slots_used != 3'(SLOTS);
-  assign slots_for_extra = slots_used <= 3'(SLOTS - 3);
+
+  // Sweeps and read-clears count a slot that the read stage returns in this cycle as free, because an
+  // event on an entry already copied would otherwise hold off the sweeper in every second free cycle.
+  assign slots_kept = slots_used - 3'(slot_unneeded);
+  assign slots_for_extra = slots_kept <= 3'(SLOTS - 3);
   assign sweep_request = sweep_open && !sweep_done && !copied[sweep_entry] && slots_for_extra;
   assign sweep_skip = sweep_open && !sweep_done && copied[sweep_entry];
 
@@ -182,14 +187,15 @@ module tlm_counter_bank
   // Old-epoch heads first, then a forced grant, events round robin, management, sweep
   // Management ranks below events and takes no part in the round robin. Were it a round-robin
   // requester, an overdue sweep and a management read could both go ahead of a pair of events
-  // and push the second one past its cycle-7 write.
+  // and push the second one past its cycle-7 write. Management grants count in the run that
+  // earns the forced grant, so management cannot take every free cycle from an overdue sweeper.
   assign request = any_old_head ? old_head : lane_request;
   assign masked_request = request & rr_mask;
   assign pick_from = (|masked_request) ? masked_request : request;
   assign rr_grant = pick_from & (~pick_from + 4'd1);
 
   assign overdue_request = copy_overdue && sweep_request;
-  assign forced = !any_old_head && event_run == 2'd3 && (overdue_request || mgmt_request);
+  assign forced = !any_old_head && busy_run == 2'd3 && (overdue_request || mgmt_request);
   assign grant_lane = forced ? 4'd0 : rr_grant;
   assign grant_sweep = forced ? overdue_request : !(|request) && !mgmt_request && sweep_request;
   assign grant_mgmt = forced ? !overdue_request : !(|request) && mgmt_request;
@@ -201,15 +207,15 @@ module tlm_counter_bank
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       rr_mask <= '0;
-      event_run <= '0;
+      busy_run <= '0;
     end else begin
       if (|grant_lane) begin
         rr_mask <= ~(rr_grant | (rr_grant - 4'd1));
       end
-      if (!(|grant_lane)) begin
-        event_run <= '0;
-      end else if (event_run != 2'd3) begin
-        event_run <= event_run + 2'd1;
+      if (!(|grant_lane) && !grant_mgmt) begin
+        busy_run <= '0;
+      end else if (busy_run != 2'd3) begin
+        busy_run <= busy_run + 2'd1;
       end
     end
   end

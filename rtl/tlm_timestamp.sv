@@ -70,9 +70,11 @@ module tlm_timestamp (
   assign tick_tod = tod_hold;
 
   // CORE_CLK SIDE
-  // The request synchronizer takes no reset either. A core reset alone leaves
-  // the side unarmed, and it arms only after it has seen the true request low,
-  // so a request already in flight is acknowledged without a tick.
+  // The request synchronizer takes no reset either. The acknowledge follows the
+  // request through a core reset too, so a request raised during the reset
+  // finishes its handshake there and does not hold off the next epoch. Only
+  // the arming is reset: the side arms once it has seen the true request low,
+  // so a request still high at the release is acknowledged without a tick.
   tlm_sync #(.STAGES(3), .WIDTH(1)) u_request_sync (
     .clk   (core_clk),
     .rst_n (1'b1),
@@ -83,11 +85,13 @@ module tlm_timestamp (
   assign tick = request_seen & !acknowledge & armed;
 
   always_ff @(posedge core_clk) begin
+    acknowledge <= request_seen;
+  end
+
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      acknowledge <= 1'b0;
       armed <= 1'b0;
     end else begin
-      acknowledge <= request_seen;
       armed <= armed | !request_seen;
     end
   end
