@@ -5,7 +5,8 @@ module tlm_counter_bank
   /* verilator lint_off UNUSEDPARAM */
   parameter int BANK = 0,
   /* verilator lint_on UNUSEDPARAM */
-  parameter int PENDING_ENTRIES = 3
+  parameter int PENDING_ENTRIES = 3,
+  parameter int OVERDUE_AGE = 255     // cycles after the bank's cut before the sweeper is overdue
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -45,6 +46,9 @@ module tlm_counter_bank
   logic [127:0] copied;
   logic [127:0] entry_valid;
   logic [6:0]   sweep_entry;
+  logic [127:0] copy_claimed;    // copied, or being copied in the read stage
+  logic [6:0]   next_entry;
+  logic         next_found;
   logic         sweep_done;
   logic         sweep_open;
   logic         sweep_request;
@@ -53,6 +57,7 @@ module tlm_counter_bank
   logic [2:0]   slots_kept;      // slots still taken after this cycle's returns
   logic         slots_for_event;
   logic         slots_for_extra;
+  logic         slots_for_sweep;
 
   // ARBITER
   logic [3:0] old_head;
@@ -152,15 +157,19 @@ module tlm_counter_bank
 
   // Copy phases
   assign copy_open = copy_pending && !sweep_done;
-  assign copy_overdue = &copy_age;
+  assign copy_overdue = copy_age == 8'(OVERDUE_AGE);
   assign sweep_open = copy_pending && copy_age != 8'd0 && !any_old_head;
   assign slots_for_event = slots_used != 3'(SLOTS);
 
-  // Sweeps and read-clears count a slot that the read stage returns in this cycle as free, because an
-  // event on an entry already copied would otherwise hold off the sweeper in every second free cycle.
+  assign slots_for_extra = slots_used <= 3'(SLOTS - 3);
+
+  // The sweeper alone counts a slot that the read stage returns in this cycle as free, because an event
+  // on an entry already copied would otherwise hold it off in every second free cycle. Read-clears keep
+  // the plain count: given the same credit, a read-clear and a forced sweep can start four copies in four
+  // cycles and stall an event past its bound.
   assign slots_kept = slots_used - 3'(slot_unneeded);
-  assign slots_for_extra = slots_kept <= 3'(SLOTS - 3);
-  assign sweep_request = sweep_open && !sweep_done && !copied[sweep_entry] && slots_for_extra;
+  assign slots_for_sweep = slots_kept <= 3'(SLOTS - 3);
+  assign sweep_request = sweep_open && !sweep_done && !copied[sweep_entry] && slots_for_sweep;
   assign sweep_skip = sweep_open && !sweep_done && copied[sweep_entry];
 
   // Requests
@@ -268,6 +277,21 @@ module tlm_counter_bank
   end
 
   // Sweeper
+  // It moves straight to the next entry that no operation has copied. Stepping one entry a cycle over
+  // entries that events copied from the top down could end the copy about 60 cycles late.
+  assign copy_claimed = copied | (read_reserve ? 128'd1 << read_entry : 128'd0);
+
+  always_comb begin
+    next_entry = sweep_entry;
+    next_found = 1'b0;
+    for (int k = BANK_ENTRIES - 1; k >= 0; k--) begin
+      if (7'(k) > sweep_entry && !copy_claimed[k]) begin
+        next_entry = 7'(k);
+        next_found = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (cut) begin
       sweep_entry <= '0;
@@ -275,8 +299,8 @@ module tlm_counter_bank
       copy_age <= '0;
     end else begin
       if (grant_sweep || sweep_skip) begin
-        sweep_entry <= sweep_entry + 7'd1;
-        sweep_done <= &sweep_entry;
+        sweep_entry <= next_entry;
+        sweep_done <= !next_found;
       end
       if (!copy_overdue) begin
         copy_age <= copy_age + 8'd1;
