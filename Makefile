@@ -412,7 +412,8 @@ ci_function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function
 
 ci_fourstate:
-	$(MAKE) fourstate test_fourstate test_fourstate_qualifiers copy_slot_proof test_copy_slot_proof
+	$(MAKE) fourstate test_fourstate test_fourstate_qualifiers copy_slot_proof test_copy_slot_proof bank_wait_check \
+	  test_bank_wait_check
 
 ci_flow:
 	$(MAKE) scan check_floorplan test_check_floorplan
@@ -453,9 +454,11 @@ SIGNOFF_FLAGS ?= --release
 LEVEL_SIGNOFF_RUNS ?= 2
 LEVEL_SIGNOFF_JOBS ?= 4
 LEVEL_CHECK_JOBS ?= 2
-OWN_CHECKS := power_sources scan_shift fourstate check_skew check_cells power_ratio bench_assertions copy_slot_proof
+OWN_CHECKS := power_sources scan_shift fourstate check_skew check_cells power_ratio bench_assertions copy_slot_proof \
+  bank_wait_check
 OWN_CHECK_TESTS := test_power_sources test_cell_models test_scan_shift test_fourstate test_fourstate_qualifiers \
-  test_check_skew test_check_cells test_power_ratio test_bench_checks test_copy_slot_proof test_pin_order
+  test_check_skew test_check_cells test_power_ratio test_bench_checks test_copy_slot_proof test_bank_wait_check \
+  test_pin_order
 SIGNOFF_VIEWS := $(FINAL).gds $(FINAL).spef $(ECO1_DIR)/8_eco.gds $(ECO1_DIR)/8_eco.spef \
   $(ECO2_DIR)/9_vt.gds $(ECO2_DIR)/9_vt.spef
 
@@ -530,7 +533,7 @@ LEVEL_RTL_FILES = $(patsubst $(LEVEL_TREE)/%,$(LEVEL_SOURCES)%,$(shell $(PYTHON)
   'import json; print(" ".join(json.load(open("$(LEVEL_TREE)/designs/$(DESIGN).json"))["files"]))' 2>/dev/null))
 
 LEVEL_CHECK_TESTS := test_scan_shift test_fourstate test_fourstate_qualifiers test_check_skew test_check_cells \
-  test_power_ratio test_bench_checks test_copy_slot_proof test_pin_order
+  test_power_ratio test_bench_checks test_copy_slot_proof test_bank_wait_check test_pin_order
 LEVEL_CHECKS ?= $(OWN_CHECKS) $(LEVEL_CHECK_TESTS) \
   $(if $(filter $(DESIGN),$(LEVEL)),$(filter-out $(LEVEL_CHECK_TESTS),$(OWN_CHECK_TESTS)))
 
@@ -540,7 +543,7 @@ LEVEL_VARIABLES = FINAL=$(LEVEL_FINAL) DESIGN_FILE=$(LEVEL_DESIGN_FILE) RTL_FILE
   FINAL_CHECKS_DIR=$(LEVEL_CHECKS_DIR)/final_checks GATELEVEL_DIR=$(LEVEL_CHECKS_DIR)/gatelevel \
   POWER_DIR=$(LEVEL_CHECKS_DIR)/power FOURSTATE_DIR=$(LEVEL_CHECKS_DIR)/fourstate \
   BENCH_CHECKS_DIR=$(LEVEL_CHECKS_DIR)/bench_checks COPY_SLOT_DIR=$(LEVEL_CHECKS_DIR)/copy_slot_proof \
-  CELL_CASES=$(LEVEL_CHECKS_DIR)/cells
+  BANK_WAIT_DIR=$(LEVEL_CHECKS_DIR)/bank_wait_check CELL_CASES=$(LEVEL_CHECKS_DIR)/cells
 
 .PHONY: level_checks
 
@@ -561,8 +564,8 @@ level_checks:
 	    check_cells|test_check_cells|test_pin_order) views="$(LEVEL_FINAL).odb";; \
 	    scan_shift|test_scan_shift) views="$(LEVEL_FINAL).v";; \
 	    power_ratio|test_power_ratio) views="$(LEVEL_FINAL).v $(LEVEL_FINAL).spef";; \
-	    fourstate|bench_assertions|copy_slot_proof|test_fourstate|test_fourstate_qualifiers|test_bench_checks|\
-	    test_copy_slot_proof) views="$(LEVEL_DESIGN_FILE) $(LEVEL_RTL_FILES) $(LEVEL_SOURCES)tb $(LEVEL_SOURCES)tests";; \
+	    fourstate|bench_assertions|copy_slot_proof|bank_wait_check|test_fourstate|test_fourstate_qualifiers|\
+	    test_bench_checks|test_copy_slot_proof|test_bank_wait_check) views="$(LEVEL_DESIGN_FILE) $(LEVEL_RTL_FILES) $(LEVEL_SOURCES)tb $(LEVEL_SOURCES)tests";; \
 	    *) views=;; \
 	  esac; \
 	  missing=; \

@@ -7,7 +7,7 @@ const
   VALUES: 2;                  -- counters wrap at 2 in the model
   SWEEP_START: 2;             -- cycles from the cut to the first sweep
   STARVE_LIMIT: 4;            -- scaled from 256 cycles
-  EVENT_RUN: 3;               -- event grants in a row before a forced grant
+  BUSY_RUN: 3;                -- event and management grants in a row before a forced grant
   LOSS_LIMIT: 3;              -- grants a waiting management operation may lose to events in a row
   SWEEP_LOSS_LIMIT: 8;        -- grants a ready sweep may lose in a row
 
@@ -19,7 +19,7 @@ type
   slot_index_t: 0..COPY_SLOTS-1;
   slot_count_t: 0..COPY_SLOTS;
   since_cut_t: 0..STARVE_LIMIT;
-  run_t: 0..EVENT_RUN;
+  run_t: 0..BUSY_RUN;
   loss_t: 0..LOSS_LIMIT;
   sweep_loss_t: 0..SWEEP_LOSS_LIMIT;
   port_t: 0..ENTRIES;         -- ENTRIES means no event
@@ -75,7 +75,7 @@ var
   -- arbiter and epoch
   epoch_bit: boolean;
   round_robin: lane_t;
-  event_run: run_t;
+  busy_run: run_t;
   copy_pending: boolean;
   sweep_started: boolean;
   since_cut: since_cut_t;
@@ -238,8 +238,9 @@ ruleset port0: port_t; port1: port_t; choice: request_choice_t; tick: boolean do
     -- ARBITER
     -- Management ranks below events and outside the round robin, so under
     -- the traffic rule it takes only cycles that no event wants. A run of
-    -- event grants forces the next grant, to the overdue sweeper first.
-    forced := !old & event_run = EVENT_RUN & (overdue | request_eligible);
+    -- event and management grants forces the next grant, to the overdue
+    -- sweeper first.
+    forced := !old & busy_run = BUSY_RUN & (overdue | request_eligible);
     winner := NONE;
     undefine winner_lane;
     found := false;
@@ -267,11 +268,11 @@ ruleset port0: port_t; port1: port_t; choice: request_choice_t; tick: boolean do
       end;
     end;
 
-    -- event run
-    if winner != EVENT then
-      event_run := 0;
-    elsif event_run < EVENT_RUN then
-      event_run := event_run + 1;
+    -- busy run
+    if winner = NONE | winner = SWEEP then
+      busy_run := 0;
+    elsif busy_run < BUSY_RUN then
+      busy_run := busy_run + 1;
     end;
 
     -- STARVATION CHECK
@@ -623,7 +624,7 @@ begin
 
   epoch_bit := false;
   round_robin := 0;
-  event_run := 0;
+  busy_run := 0;
   copy_pending := false;
   sweep_started := false;
   undefine since_cut;

@@ -48,9 +48,9 @@ bench_assertions:
 	test $$failed -eq 0 -a $$passed -gt 0
 
 .PHONY: test_bench_checks test_gate_test_mode test_bank_read_enable test_gate_work test_read_clear_hold \
-  test_fourstate_qualifiers
+  test_bank_waits test_fourstate_qualifiers
 
-test_bench_checks: test_gate_test_mode test_bank_read_enable test_gate_work test_read_clear_hold
+test_bench_checks: test_gate_test_mode test_bank_read_enable test_gate_work test_read_clear_hold test_bank_waits
 
 test_gate_test_mode:
 	$(call bench_check_case,gate_test_mode,bench_gate_se_tied_low.patch,+test=test_mode,gate_open_in_test_mode)
@@ -64,6 +64,11 @@ test_gate_work:
 
 test_read_clear_hold:
 	$(call bench_check_case,read_clear_hold,bench_read_clear_hold_removed.patch,+test=snapshot,no_read_clear_with_old_event)
+
+# Both waits are checked only while the bench keeps the traffic rule, which the workload and the idle run do
+test_bank_waits:
+	$(call bench_check_case,bank_event_wait,bench_bank_event_grant_slowed.patch,+test=workload,head_granted_in_two)
+	$(call bench_check_case,bank_management_wait,bench_bank_management_delayed.patch,+test=idle,management_granted_in_two)
 
 # FOUR-STATE QUALIFIERS
 # The four-state bench must reject a copy of the RTL whose histogram valid bits have lost their reset. Icarus
@@ -106,3 +111,33 @@ test_copy_slot_proof:
 	  status=$$?; grep 'failed assertion\|DONE' $(COPY_SLOT_DIR)/bad.log; test $$status -ne 0
 	grep -q 'failed assertion .*slots_bounded' $(COPY_SLOT_DIR)/bad.log
 	@echo "copy_slot_proof rejects copy_slot_event_without_slot"
+
+# BANK WAIT CHECK
+# Bounded check of one counter bank, fed through the event lanes and the crossbar under the traffic rule, with
+# the sweeper overdue four cycles after a cut: no queue head waits more than two cycles and no management read
+# more than two. A cover run shows that a forced sweep and both two-cycle waits are reached. The check reads
+# the RTL from BANK_WAIT_RTL.
+BANK_WAIT_DIR ?= build/bank_wait_check
+
+.PHONY: bank_wait_check test_bank_wait_check
+
+bank_wait_check:
+	mkdir -p $(BANK_WAIT_DIR)
+	BANK_WAIT_RTL=$(RTL_DIR) timeout 1800 sby -f -d $(BANK_WAIT_DIR)/check tests/formal/bank_wait_check.sby check \
+	  > $(BANK_WAIT_DIR)/check.log 2>&1; status=$$?; grep 'summary:\|DONE' $(BANK_WAIT_DIR)/check.log; test $$status -eq 0
+	grep -q 'DONE (PASS, rc=0)' $(BANK_WAIT_DIR)/check.log
+	BANK_WAIT_RTL=$(RTL_DIR) timeout 1800 sby -f -d $(BANK_WAIT_DIR)/reach tests/formal/bank_wait_check.sby reach \
+	  > $(BANK_WAIT_DIR)/reach.log 2>&1; status=$$?; grep 'summary:\|DONE' $(BANK_WAIT_DIR)/reach.log; test $$status -eq 0
+	grep -q 'DONE (PASS, rc=0)' $(BANK_WAIT_DIR)/reach.log
+
+# The check must fail on a copy of the bank whose read-clears count the returned slot as free
+test_bank_wait_check:
+	rm -rf $(BANK_WAIT_DIR)/bad
+	mkdir -p $(BANK_WAIT_DIR)/bad
+	cp -r $(RTL_DIR) $(BANK_WAIT_DIR)/bad/
+	patch -p1 -s -d $(BANK_WAIT_DIR)/bad < tests/cases/bank_wait_read_clear_credit.patch
+	BANK_WAIT_RTL=$(BANK_WAIT_DIR)/bad/rtl timeout 1800 sby -f -d $(BANK_WAIT_DIR)/bad/work tests/formal/bank_wait_check.sby \
+	  check > $(BANK_WAIT_DIR)/bad.log 2>&1; \
+	  status=$$?; grep 'summary:\|DONE' $(BANK_WAIT_DIR)/bad.log; test $$status -eq 2
+	grep -q 'failed assertion .*event_wait' $(BANK_WAIT_DIR)/bad.log
+	@echo "bank_wait_check rejects bank_wait_read_clear_credit"

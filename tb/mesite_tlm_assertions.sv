@@ -130,6 +130,7 @@ module tlm_bank_checks
   input logic              write_update,
   input logic              write_respond,
   input logic              copy_pending,
+  input logic              traffic_rule,
 
   input logic        [3:0] lane_valid,
   input lane_event_t [3:0] lane_event,
@@ -181,6 +182,40 @@ module tlm_bank_checks
     end
   end
 
+  // WAITS UNDER THE TRAFFIC RULE
+  // The bench sets traffic_rule while no bank receives more than two events in any four
+  // consecutive cycles. A queue head is then granted within two cycles, and so is a management
+  // operation that is not held. Read-clears and clear-alls may be held while a copy is open,
+  // so only their waits with no cut and no copy pending count.
+  int  head_wait [4] = '{0, 0, 0, 0};
+  int  op_wait = 0;
+  bit  op_may_hold = 1'b0;
+
+  always @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      if (!rst_n || !head_valid[l] || head_pop[l]) head_wait[l] = 0;
+      else head_wait[l]++;
+      if (rst_n && traffic_rule) begin
+        head_granted_in_two: assert (head_wait[l] < 3)
+          else $error("%m: bank %0d lane %0d queue head waited %0d cycles under the traffic rule", BANK, l,
+                      head_wait[l]);
+      end
+    end
+
+    if (!rst_n || !op_valid || op_ready) begin
+      op_wait = 0;
+      op_may_hold = 1'b0;
+    end else begin
+      op_wait++;
+      op_may_hold |= op_code != UNIT_READ && (cut || copy_pending);
+    end
+    if (rst_n && traffic_rule && !op_may_hold) begin
+      management_granted_in_two: assert (op_wait < 3)
+        else $error("%m: bank %0d management operation %0d waited %0d cycles under the traffic rule", BANK,
+                    op_code, op_wait);
+    end
+  end
+
 endmodule
 
 bind tlm_counter_bank tlm_bank_checks #(.BANK(BANK)) u_bank_checks (
@@ -210,6 +245,7 @@ bind tlm_counter_bank tlm_bank_checks #(.BANK(BANK)) u_bank_checks (
   .write_update       (write_update),
   .write_respond      (write_respond),
   .copy_pending       (copy_pending),
+  .traffic_rule       (mesite_tlm_tb.traffic_rule_kept),
   .lane_valid         (mesite_tlm.event_valid),
   .lane_event         (mesite_tlm.lane_event),
   .tail_valid         ({mesite_tlm.u_crossbar.g_bank[BANK].g_lane[3].tail_valid,

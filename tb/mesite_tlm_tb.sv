@@ -269,7 +269,7 @@ module mesite_tlm_tb;
           for (int k = 0; k < 4 && !valid[lane]; k++) begin
             int bank = (start + k) % 4;
             int recent = used[bank];
-            for (int back = 1; back < 4; back++) recent += bank_recent[back][bank];
+            for (int back = 0; back < 3; back++) recent += bank_recent[back][bank];
             if (recent < 2) begin
               valid[lane] = 1;
               data[lane] = spread_event(lane, bank);
@@ -398,6 +398,30 @@ module mesite_tlm_tb;
     model.tick_update(cycle);
     model.ticks_settle(cycle, in_export, HEADER_BOUND + 400);
     if (cycle % 2048 == 0) model.prune(cycle - 6000);
+  end
+
+  // TRAFFIC RULE
+  // The bank assertions read traffic_rule_kept. It is set while no bank has received
+  // more than two events in any four consecutive cycles, once the queues have had
+  // RULE_SETTLE cycles to drain after the last cycle that broke the rule.
+  localparam int RULE_SETTLE = 64;
+  int bank_events[4][4] = '{default: '{default: 0}};   // by age in cycles, then bank
+  int rule_broken_at = -1000;
+  int rule_broken_cycles = 0;
+  bit traffic_rule_kept = 1;
+
+  always @(posedge core_clk) begin
+    for (int age = 3; age > 0; age--) bank_events[age] = bank_events[age - 1];
+    bank_events[0] = '{default: 0};
+    if (lanes_open())
+      for (int lane = 0; lane < 4; lane++) if (ev_valid[lane]) bank_events[0][ev_data[lane][1:0]]++;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (bank_events[0][bank] + bank_events[1][bank] + bank_events[2][bank] + bank_events[3][bank] > 2) begin
+        if (rule_broken_at != cycle) rule_broken_cycles++;
+        rule_broken_at = cycle;
+      end
+    end
+    traffic_rule_kept = cycle - rule_broken_at > RULE_SETTLE;
   end
 
   // MANAGEMENT INGRESS
@@ -595,6 +619,7 @@ module mesite_tlm_tb;
   logic [63:0]  last_bytes[512] = '{default: 0};
   logic [47:0]  last_packets[512] = '{default: 0};
   int           response_latency_max = 0;
+  int           header_distance_max = -1;   // largest cut to header since a case cleared it
 
   always @(posedge core_clk) begin
     if (checking && !core_rst_n && out_tvalid) fail("mgmt_out_tvalid high while core_rst_n is asserted");
@@ -630,6 +655,7 @@ module mesite_tlm_tb;
         model.ready_low_cycle = ready_low_cycle;
         model.last_event_cycle = last_event_cycle;
         void'(model.check_export(export_header_cycle, export_header, export_bytes, export_packets));
+        if (model.header_distance > header_distance_max) header_distance_max = model.header_distance;
         last_bytes = export_bytes;
         last_packets = export_packets;
         model.export_end(cycle);
@@ -1107,6 +1133,128 @@ module mesite_tlm_tb;
     final_check();
   endtask
 
+  // LOADED BANK ACROSS TICKS
+  // Bank 1 gets an event in cycles 3k and 3k+1, three in some four cycles and so outside
+  // the traffic rule, while management reads and read-clears its counters as fast as the
+  // ingress takes them. The lanes take turns, each lane keeps to one counter, and two to
+  // four lanes are used in turn. The ticks reach the formatter at least 1,800 cycles
+  // apart with the egress never held, so every one must make a cut.
+  task automatic loaded_bank_ticks();
+    int bank = 1;
+    int ticks = 5;
+    int spacing = 1810;
+    int start;
+    int stop;
+    int first_tick;
+    int ticks_sent = 0;
+    int lane = 0;
+    int lanes;
+    int lane_used[4] = '{-10, -10, -10, -10};
+    int hot[4];
+    int exports_before;
+    logic [63:0] epochs_before;
+    logic [63:0] overruns_before;
+    logic [63:0] epochs_after;
+    logic [63:0] overruns_after;
+    quiet(40);
+    mgmt_drain();
+    wait_no_export();
+    ingress_gap_percent = 0;
+    read_register(REG_EPOCH_COUNT, epochs_before);
+    read_register(REG_OVERRUN_COUNT, overruns_before);
+    exports_before = exports_seen;
+    header_distance_max = -1;
+    foreach (hot[i]) hot[i] = 32 * i + $urandom_range(0, 31);
+
+    // Events
+    start = cycle + 20;
+    first_tick = start + 200;
+    stop = first_tick + (ticks - 1) * spacing + HEADER_BOUND + EXPORT_CYCLES + 20;
+    for (int at = start; at < stop; at++) begin
+      if ((at - start) % 3 == 2) continue;
+      lanes = 2 + ((at - start) / spacing) % 3;
+      lane = (lane + 1) % lanes;
+      if (at - lane_used[lane] < 2) lane = (lane + 1) % lanes;
+      lane_used[lane] = at;
+      book_event(at, lane, event_word(link_of(bank, hot[lane]), hot[lane] % 8, 0, $urandom_range(1, 16383)));
+    end
+
+    // Ticks and back-to-back counter requests
+    while (cycle < stop) begin
+      if (ticks_sent < ticks && cycle >= first_tick + ticks_sent * spacing) begin
+        epoch_requests++;
+        ticks_sent++;
+      end
+      if (send_queue.size() == 0) begin
+        int entry = ($urandom_range(0, 1) == 1) ? hot[$urandom_range(0, 3)] : $urandom_range(0, 127);
+        void'(send(($urandom_range(0, 1) == 1) ? OPC_COUNTER_READ_CLEAR : OPC_COUNTER_READ,
+                   link_of(bank, entry) * 8 + entry % 8));
+      end
+      @(posedge core_clk);
+    end
+    wait_exports(exports_before + ticks);
+    mgmt_drain();
+    read_register(REG_EPOCH_COUNT, epochs_after);
+    read_register(REG_OVERRUN_COUNT, overruns_after);
+    if (epochs_after - epochs_before != ticks || overruns_after != overruns_before
+        || exports_seen - exports_before != ticks)
+      fail($sformatf("%0d ticks %0d cycles apart with bank %0d loaded gave %0d cuts, %0d overruns and %0d exports",
+                     ticks, spacing, bank, epochs_after - epochs_before, overruns_after - overruns_before,
+                     exports_seen - exports_before));
+    $display("loaded bank: largest header %0d cycles after its cut", header_distance_max);
+  endtask
+
+  // SWEEPER BEHIND EVENT COPIES
+  // Bank 2 gets an event on entry 127 in every cycle, the lanes taking turns, from before
+  // the tick until the header. From 240 cycles after the ts_epoch pulse, two cycles in
+  // every eight are left free and one event in eight goes to the next entry down from
+  // 126, which copies it. The sweeper takes one free cycle and lacks a slot in the other,
+  // so the sweep from entry 0 meets the event copies near entry 63 late in the copy. A
+  // sweeper that steps over copied entries one a cycle then misses the header bound.
+  task automatic sweep_behind_event_copies();
+    int bank = 2;
+    int fixed = 127;
+    int far = 126;
+    int settle = 240;
+    int epoch_cycle = -1;
+    int headers_before;
+    int want;
+    int start;
+    int at;
+    int phase;
+    longint unsigned counts_before[4];
+    longint unsigned counts_after[4];
+    quiet(40);
+    mgmt_drain();
+    wait_no_export();
+    read_overflow(counts_before);
+    header_distance_max = -1;
+    headers_before = headers_seen;
+    want = exports_seen + 1;
+    start = cycle;
+
+    // Events booked two cycles ahead, phased from the pulse
+    while (headers_seen == headers_before && cycle - start < HEADER_BOUND + 200) begin
+      if (cycle == start + 60) epoch_requests++;
+      if (epoch_cycle < 0 && ts_epoch) epoch_cycle = cycle;
+      at = cycle + 2;
+      phase = (epoch_cycle < 0 || at - epoch_cycle < settle) ? 2 : (at - epoch_cycle - settle) % 8;
+      if (phase == 1 && far >= 0) begin
+        book_event(at, at % 4, event_word(link_of(bank, far), far % 8, 0, $urandom_range(1, 16383)));
+        far--;
+      end else if (phase != 0 && phase != 4) begin
+        book_event(at, at % 4, event_word(link_of(bank, fixed), fixed % 8, 0, $urandom_range(1, 16383)));
+      end
+      @(posedge core_clk);
+    end
+    wait_exports(want);
+    read_overflow(counts_after);
+    if (counts_after[bank] != counts_before[bank])
+      fail($sformatf("bank %0d lost %0d events at a full queue with one event a cycle", bank,
+                     counts_after[bank] - counts_before[bank]));
+    $display("event copies from the top: largest header %0d cycles after its cut", header_distance_max);
+  endtask
+
   // QUEUE OVERFLOW
   task automatic test_overflow();
     longint unsigned counts_before[4];
@@ -1167,6 +1315,8 @@ module mesite_tlm_tb;
     wait_no_export();
     check_conservation(0, taint_from, counts_later[0] - counts_after[0]);
     quiet_clear();
+    loaded_bank_ticks();
+    sweep_behind_event_copies();
     read_registers();
     final_check();
   endtask
@@ -1522,6 +1672,84 @@ module mesite_tlm_tb;
 
   bit ts_reset_done = 0;
 
+  // EPOCH PULSES AROUND A CORE RESET
+  // A ts_epoch pulse during a core reset is dropped, and the next one, EPOCH_SPACING or
+  // more ts_clk cycles later, must give a cut and an export of epoch 1. Edges count from
+  // the release of core_rst_n. From ts_clk edge 3 on the cut follows the response to the
+  // CONTROL write of the first ingress beat, so snapshot_enable is known. With ts_reset
+  // set, ts_rst_n falls with core_rst_n and rises first. Unless whole_export is set, the
+  // next round's reset drops the export after its header.
+  task automatic epoch_after_core_release(int core_cycles, int first_after, int second_extra, bit ts_reset,
+                                          bit whole_export);
+    logic [63:0] epochs;
+    logic [63:0] overruns;
+    int first_pulse = -1;
+    int release_edge = -1;
+    int second_edge;
+    int first_edge;
+    int want = exports_seen + 1;
+    int start;
+    mgmt_drain();
+    ingress_gap_percent = 0;
+    @(posedge ts_clk);
+    if (!ts_reset) begin
+      plan_epoch(first_after + 1);
+      first_pulse = planned_epoch;
+      @(posedge ts_clk);
+    end
+    fork
+      reset_core(core_cycles, 0);
+      if (ts_reset) begin
+        reset_ts(TS_RESET_CYCLES, 0);
+        plan_epoch(TS_FIRST_EDGE - 1 + first_after);
+        first_pulse = planned_epoch;
+      end
+      begin
+        wait (!core_rst_n);
+        void'(send(OPC_REG_WRITE, REG_CONTROL, 64'h1));
+        @(posedge core_rst_n);
+        release_edge = ts_cycle;
+      end
+    join
+    if (first_pulse >= release_edge) fail("testbench placed the first ts_epoch pulse after the core release");
+
+    // Second pulse
+    second_edge = first_pulse + EPOCH_SPACING - release_edge + 1;
+    if (second_edge < 3) second_edge = 3;
+    second_edge += second_extra;
+    planned_epoch = release_edge + second_edge - 1;
+    epoch_at = planned_epoch;
+    planned_epoch_edge(first_edge);
+    if (!epoch_open()) model.tick_in(0, cycle + CUT_EARLIEST, cycle + CUT_LATEST, ts_tod, ts_tod);
+    check_first_beat();
+
+    wait_cycles(2 * CUT_LATEST + 8);
+    read_register(REG_EPOCH_COUNT, epochs);
+    read_register(REG_OVERRUN_COUNT, overruns);
+    if (epochs != 1 || overruns != 0)
+      fail($sformatf({"ts_epoch at ts_clk edge %0d after a core reset of %0d cycles, %0d ts_clk cycles after ",
+                      "the pulse in the reset, gave %0d cuts and %0d overruns"}, second_edge, core_cycles,
+                     planned_epoch - first_pulse, epochs, overruns));
+    else if (whole_export) wait_exports(want);
+    else begin
+      start = cycle;
+      while (!in_export && cycle - start < HEADER_BOUND) @(posedge core_clk);
+      if (!in_export || export_header[63:32] != 1) fail("no export header of epoch 1 after a cut");
+    end
+  endtask
+
+  task automatic epochs_around_core_reset();
+    // Long core reset with a pulse about 30 cycles into it
+    for (int extra = 0; extra < 8; extra++) epoch_after_core_release(230, 7, extra, 0, extra == 7);
+
+    // Shortest core reset with the pulse at each ts_clk edge inside it
+    for (int first = 1; first <= 5; first++)
+      for (int extra = 0; extra < 3; extra++) epoch_after_core_release(CORE_RESET_CYCLES, first, extra, 0, 0);
+
+    // Both resets, ts_rst_n released first
+    for (int extra = 0; extra < 8; extra++) epoch_after_core_release(230, 0, extra, 1, extra == 7);
+  endtask
+
   task automatic test_core_reset();
     bring_up();
     enable_all();
@@ -1560,6 +1788,7 @@ module mesite_tlm_tb;
     first_cycle_access(9);
     check_first_beat();
     while (!ts_reset_done) @(posedge core_clk);
+    epochs_around_core_reset();
     enable_all();
     wait_until(cycle + 20);
     tick_and_export(0);
@@ -1869,6 +2098,7 @@ module mesite_tlm_tb;
     mgmt_drain();
     $display("checked %0d responses, %0d exports, %0d events, %0d samples, %0d pulses", responses_seen, exports_seen,
              events_seen, samples_seen, pulse_total);
+    $display("traffic rule broken in %0d cycles", rule_broken_cycles);
     finish_errors = errors();
     $display("FIGURE cycles %0d", cycle);
     if (finish_errors == 0) $display("BENCH PASS");

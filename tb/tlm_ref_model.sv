@@ -57,6 +57,7 @@ module tlm_ref_model;
     int              floor_count;
     clear_record     history[$];
     int              tainted_from;
+    bit              split_cycles;   // events of one cycle can reach the count in different cycles
 
     function new(bit counter);
       is_counter = counter;
@@ -138,7 +139,7 @@ module tlm_ref_model;
       int hi = count_before(t_hi);
       found.delete();
       for (int m = lo; m <= hi; m++) begin
-        if (m == lo || m == total()) found.push_back(m);
+        if (m == lo || m == total() || split_cycles) found.push_back(m);
         else if (cycles[m - first] != cycles[m - first - 1]) found.push_back(m);
       end
     endfunction
@@ -318,6 +319,8 @@ module tlm_ref_model;
   int   header_bound_quiet = 0;
   int   ready_low_cycle = 0;
   int   last_event_cycle = 0;
+  int   last_counter_cycle = -1000;   // response of the last counter read or read-clear
+  int   header_distance = -1;         // cut cycle to header of the last export, as the bound counts it
   longint unsigned tod_log[$];
 
   // PENDING REQUESTS
@@ -375,6 +378,7 @@ module tlm_ref_model;
     clear_all_count = 0;
     request_seq = 0;
     reset_core(0);
+    foreach (dropped[i]) dropped[i].split_cycles = 1;
   end
 
   // LANE INPUTS
@@ -658,13 +662,21 @@ module tlm_ref_model;
       void'(export_fits(entry.cut_lo, clear_before, bytes, packets, 1));
     end
     entry.cut = found_cut;
+    header_distance = (found_cut >= 0) ? header_cycle - last_cut + 1 : -1;
     // The bound holds only while egress was never held since the cut. It is
-    // tighter when no event came during the copy. The model's cut is the first
+    // tighter when no bank had events or counter requests during the copy, that
+    // is no event and no counter response from the cut on, and no counter request
+    // accepted before the header still unanswered. The model's cut is the first
     // new-epoch edge, one after the cut cycle.
     if (found_cut >= 0 && header_bound > 0 && ready_low_cycle < found_cut - 1) begin
-      int bound = (last_event_cycle < found_cut) ? header_bound_quiet : header_bound;
-      if (header_cycle - last_cut + 1 > bound)
-        fail($sformatf("export header %0d cycles after its cut cycle, bound %0d", header_cycle - last_cut + 1, bound));
+      bit copy_quiet = last_event_cycle < found_cut && last_counter_cycle < found_cut;
+      int bound;
+      foreach (pending[i])
+        if (pending[i].opcode inside {OPC_COUNTER_READ, OPC_COUNTER_READ_CLEAR} && pending[i].status == STATUS_OK
+            && pending[i].accept < header_cycle) copy_quiet = 0;
+      bound = copy_quiet ? header_bound_quiet : header_bound;
+      if (header_distance > bound)
+        fail($sformatf("export header %0d cycles after its cut cycle, bound %0d", header_distance, bound));
     end
     if (found_cut >= 0 && entry.software && last_cut < tod_log.size())
       if (tod < tod_log[entry.accept] || tod > tod_log[last_cut])
@@ -831,6 +843,7 @@ module tlm_ref_model;
         bit clear = entry.opcode == OPC_COUNTER_READ_CLEAR;
         check_word(what, counters[index], entry.accept - counter_lookback, cycle, data, data_high, clear);
         if (clear) counters[index].record(entry.accept, cycle, -1);
+        last_counter_cycle = cycle;
       end
       OPC_HIST_READ, OPC_HIST_READ_CLEAR: begin
         int index = entry.address[8:0];
