@@ -5,7 +5,9 @@ Mesite-TLM design review
 The plan was reviewed against the requirements by readers who worked
 concrete cases through it. DR1 to DR11 come from that review and DR12 to
 DR15 from a second reading of the plan. DR16 to DR22 were found while the
-specification was written, and DR23 to DR25 by the Murphi models. Each
+specification was written, and DR23 to DR25 by the Murphi models. DR26
+to DR30 were found after layout, by failing cases at the ports and by a
+second reading of the arbitration change that mends them. Each
 entry stays open until the test or run that covers it exists and passes.
 
 Bench runs of ``tb/mesite_tlm_tb.sv`` are named by their ``+test=``
@@ -274,3 +276,57 @@ plusarg. Runs marked "not yet written" do not exist in the repository.
        cycles apart.
      - ``make model`` (the sweeper loses at most eight grants in a row with
        management returning after four cycles), ``random``
+   * - DR26
+     - A ``ts_epoch`` pulse taken while the core is in reset holds the
+       crossing busy until about 11 ``ts_clk`` cycles after the release,
+       because the core side held its acknowledge low in reset. A pulse
+       sampled at ``ts_clk`` edges 2 to 8 after the release is lost,
+       although it comes more than 12 cycles after the first.
+     - high
+     - The acknowledge follows the request through a core reset too. Only
+       the arming is reset.
+     - ``core_reset`` (pulses in a 230-cycle and a 24-cycle core reset and
+       with both resets, the next pulse swept over the edges after the
+       release)
+   * - DR27
+     - One bank gets events in cycles 3k and 3k+1, and management reads and
+       read-clears its counters as fast as it can. No run of three event
+       grants forms, management takes the free cycles ahead of the sweeper,
+       and an event on a copied entry holds a slot into the next free
+       cycle. Headers reach the port 923 to 959 cycles after the cut, and
+       ticks 1,800 cycles apart become overruns.
+     - high
+     - Management grants count in the run that earns the forced grant, and
+       the sweeper counts a slot returned in the read stage as free.
+     - ``overflow`` (five ticks across such a load, every header within
+       773 cycles)
+   * - DR28
+     - With the slot credit of DR27 given to read-clears as well, a
+       read-clear and a forced sweep start four copies in four cycles, and
+       under the traffic rule an event then waits three cycles and a
+       management read four.
+     - high
+     - Read-clears keep the plain slot count.
+     - ``make bank_wait_check`` (bounded, 36 cycles, fails with the credit
+       given back), ``bench_assertions`` (wait assertions in the runs that
+       keep the rule)
+   * - DR29
+     - Events copy the top entries of a bank while forced sweeps take the
+       bottom ones. The sweeper then steps over about 60 copied entries one
+       a cycle after its last sweep, and the header reaches the port at
+       C+828.
+     - high
+     - The sweeper moves straight to the next entry above it that is not
+       copied.
+     - ``overflow`` (events that copy the top entries during an overdue
+       copy)
+   * - DR30
+     - The quiet bound of 328 cycles does not hold when management reads
+       or read-clears counters during the copy (headers up to 357 cycles
+       after the cut), since management takes free cycles ahead of the
+       sweeper.
+     - low
+     - The bound is stated for a copy with neither events nor counter
+       requests.
+     - every bench run (the model applies the quiet bound only to such
+       copies)

@@ -14,6 +14,9 @@ Clocks
   timestamp interface is timed against it.
 * ``ts_clk`` runs at 250 MHz and is asynchronous to ``core_clk``. Only
   ``ts_tod`` and ``ts_epoch`` are timed against it.
+* ``ts_clk`` may be absent while ``ts_rst_n`` is low, as long as it runs
+  for the last 8 cycles of the reset. Counting, management and TICK
+  responses go on, and a TICK stays pending until the crossing runs.
 * In scan shift both clocks run at 10 ns, with ``scan_en`` and
   ``test_mode`` high.
 
@@ -57,8 +60,8 @@ Resets and timing rules
 * Lane inputs and ``ls_pulse`` are taken from the fourth ``core_clk`` edge
   after ``core_rst_n`` rises. The first management beat can transfer at the
   fifth.
-* ``ts_epoch`` pulses must be at least 12 ``ts_clk`` cycles apart. Closer
-  pulses are lost.
+* ``ts_epoch`` pulses at least 12 ``ts_clk`` cycles apart are always
+  taken, and a closer one can be lost.
 * Each event lane carries at most one event every two cycles. No event is
   lost and each is counted within 8 cycles while no bank receives more than
   two events in any four consecutive cycles.
@@ -144,7 +147,8 @@ these items frozen against the database it starts from, and allows at most
    * - STATUS bit 19
      - reserved, reads 0
      - ``alarm_enable``, read and write (ECO 2)
-   * - Idle to full-load standard-cell power (limit 15%)
+   * - Idle to full-load standard-cell power (limit 15%), measured on the
+       databases built from the RTL before commit e0a304c
      - 14.62% on the final database ``11_vt`` (``make power_ratio``: 3.73
        mW idle, 25.52 mW under the throughput workload, typical corner)
      - 14.62% on rev B's routed database (3.74 mW idle, 25.55 mW under
@@ -188,9 +192,11 @@ Each database is rebuilt with make from a clean checkout:
    * - ``make eco1_layout``
      - ``build/mesite_tlm_eco1/8_eco.odb`` from rev A's database
    * - ``make eco2_layout``
-     - ``build/mesite_tlm_eco2/8_eco.odb`` (rev B) from the first level's
-   * - ``make build/mesite_tlm_eco2/8_eco.spef``
-     - rev B's extraction
+     - ``build/mesite_tlm_eco2/8_eco.odb`` from the first level's
+   * - ``make eco2_vt``
+     - rev B's final database ``build/mesite_tlm_eco2/9_vt.odb``, with
+       data-path cells swapped between flavours on ECO 2's route, and its
+       extraction ``9_vt.spef``
    * - ``make eco1_gds``, ``make eco2_gds``
      - each level's GDS (the base's ``make gds`` must not be given a level's
        database as ``FINAL``, because make would then run the level's edit
@@ -278,6 +284,3 @@ connects them from above, so they are listed under ``top``. The script fails and
 a signal pin has no shape, is not placed, lies outside the die, or touches
 no die side or two of them. ``make test_pin_order`` moves one pin 5 um in
 from the east edge in a copy of the database and expects that failure.
-
-The block is not signed off. The static IR drop is far over its limit, and
-the other open items are listed in ``signoff/pending``.

@@ -205,10 +205,11 @@ does not depend on ``mgmt_in_tvalid`` and is low:
 * in the cycle after every transfer
 * while a received beat waits to be parsed, as the header of the next
   request does while the current one executes
-* while the response queue holds two responses, or will hold two at the
-  end of the cycle
+* while the response queue holds two responses
 * while ``core_rst_n`` is asserted and until it rises after release (see
   `Reset`_)
+
+It is high in every other cycle.
 
 ``mgmt_out_tvalid`` and the beat hold while ``mgmt_out_tready`` is low, and
 ``mgmt_out_tready`` may stay low for any time.
@@ -536,12 +537,13 @@ link 1), and ``tlast`` is high on the last entry beat only. The egress
 switches between export packets and response beats only after a beat with
 ``tlast``, so a response never appears inside an export packet.
 
-With ``mgmt_out_tready`` high, the first entry beat follows the header by
-five cycles and the others follow one every two cycles, so the packet takes
-1,028 cycles from the header to the last entry beat. The header reaches the
-port at most 773 cycles after the cut cycle, and at most 328 cycles after it
-when no bank has events during the copy. A held ``mgmt_out_tready`` delays
-both by the cycles it is low.
+With ``mgmt_out_tready`` high from the cut on, the first entry beat follows
+the header by five cycles and the others follow one every two cycles, so
+the packet takes 1,028 cycles from the header to the last entry beat. The
+header reaches the port at most 773 cycles after the cut cycle, and at most
+328 cycles after it when no bank has events or counter requests during the
+copy. A held ``mgmt_out_tready`` delays both by the cycles it is low, and
+after it the entry beats can follow the header sooner.
 
 The snapshot of (link, class) holds exactly the events whose port cycle is
 at or before the cut cycle, less whatever a CLEAR_ALL or read-clear granted
@@ -592,7 +594,10 @@ Registers
 
 Registers are 64 bits wide and addressed by word. Unused bits read 0.
 Registers other than STATUS ignore writes to their unused bits. Only
-``core_rst_n`` resets them. CLEAR_ALL leaves them alone.
+``core_rst_n`` resets them. CLEAR_ALL leaves them alone. Counting the edge
+at which a REG_WRITE's last beat transfers as edge 0, the write acts at
+edge 1, so a tick in the cycle that ends at edge 1 still sees the old
+snapshot_enable.
 
 .. list-table::
    :header-rows: 1
@@ -661,7 +666,7 @@ Status register
    * - 2
      - bad_request
      - sticky, W1C
-     - A response went out with a status other than OK
+     - A response with a status other than OK entered the response queue
    * - 3
      - reserved
      - reads 0
@@ -713,8 +718,9 @@ each event, sample or pulse falls on exactly one side.
      - The bank orders them by grant. The read returns every event granted
        before it. Under the traffic rule, an event whose port cycle is 8 or
        more cycles before the cycle in which the request's last beat
-       transfers is included, and one that enters after the response beat
-       is not. Between them the order is free.
+       transfers is included, and one whose port cycle ends at or after
+       the edge at which the response rises is not. Between them the order
+       is free.
    * - Event and COUNTER_READ_CLEAR on one counter
      - Ordered as for a read. Events before the clear are in the returned
        value, and events after it count from zero. The returned values of
@@ -723,10 +729,11 @@ each event, sample or pulse falls on exactly one side.
      - Each bank takes the clear at its own grant. Updates granted before it
        are cancelled, even those not yet written, and events granted after
        it count from zero. Events that enter 8 or more cycles before the
-       last beat are cleared, events after the response are counted, and
-       between them the order is free. The byte and packet counters of one
-       entry always move together. DROPPED_CELLS still counts the dropped
-       cells among the cancelled events.
+       last beat are cleared, events whose port cycle ends at or after the
+       edge at which the response rises are counted, and between them the
+       order is free. The byte and packet counters of one entry always
+       move together. DROPPED_CELLS still counts the dropped cells among
+       the cancelled events.
    * - CLEAR_ALL and samples in flight
      - As for events, in each histogram.
    * - CLEAR_ALL during a snapshot copy
@@ -756,9 +763,10 @@ each event, sample or pulse falls on exactly one side.
      - The request is served in the flush slot of its word. The returned
        value holds the pulses flushed up to that slot, and later pulses are
        kept for the next flush. A pulse whose port cycle is 52 or more
-       cycles before the request's last beat is included, and one after the
-       response beat is not. Between them the order is free, and nothing is
-       lost or counted twice.
+       cycles before the request's last beat is included, and one whose
+       port cycle ends at or after the edge at which the response rises is
+       not. Between them the order is free, and nothing is lost or counted
+       twice.
    * - Tick during a copy or an export
      - Not taken, counted as an overrun (see `Ticks and the cut`_).
    * - TICK and ``ts_epoch`` together
@@ -775,7 +783,12 @@ each event, sample or pulse falls on exactly one side.
      - The egress alternates at packet boundaries, so a response waits for
        at most one export packet and a header for at most one response.
    * - Event and a register read of a count
-     - Order free.
+     - A read of QUEUE_OVERFLOW_COUNT includes an event whose port cycle
+       is 8 or more cycles before the cycle in which the request's last
+       beat transfers, and so does a read of DROPPED_CELLS under the
+       traffic rule. Neither includes one whose port cycle ends at or after
+       the edge at which the response rises. Between them the order is
+       free.
 
 Reset
 =====

@@ -215,11 +215,11 @@ Each bank grants one operation a cycle, in this order:
 
 #. Old-epoch queue heads, round-robin over the lanes. While one is left,
    nothing else is granted.
-#. A forced grant. A two-bit counter (``event_run``) counts event grants
-   in consecutive cycles and stops at 3. Any cycle without an event grant
-   clears it. When it stands at 3 and an overdue sweep or a management
-   operation is eligible, the grant goes to the overdue sweeper if it can
-   issue, or else to management.
+#. A forced grant. A two-bit counter (``busy_run``) counts event and
+   management grants in consecutive cycles and stops at 3. Any cycle
+   without such a grant clears it. When it stands at 3 and an overdue
+   sweep or a management operation is eligible, the grant goes to the
+   overdue sweeper if it can issue, or else to management.
 #. Events, round-robin over the four lanes.
 #. A management operation.
 #. A sweep.
@@ -234,18 +234,30 @@ Management is not one of the round-robin requesters. If it were, an overdue
 sweep and a management read could take the two grants ahead of a pair of
 events, and the second event would wait three cycles.
 
-The sweeper ranks last, so management must not be granted in a bank again
-within three cycles of its last grant there, or management alone could hold
-off the sweeper. Management sends one request at a time and launches the
-next only after the response, so as built its grants in one bank are at
-least 6 cycles apart (G+3 response, G+4 push, G+5 next header, G+6 next
-operation at the bank).
+Management grants count in the run because the sweeper ranks last. With
+two events in every three cycles, management would otherwise take every
+free cycle it asks for and leave the overdue sweeper one cycle in six.
+Management sends one request at a time and launches the next only after
+the response, so as built its grants in one bank are at least 6 cycles
+apart (G+3 response, G+4 push, G+5 next header, G+6 next operation at the
+bank).
 
-Under the traffic rule a bank never grants events in three cycles in a row,
-because a run of three would need three events to arrive within four
-cycles. Forced grants therefore occur only outside the rule, and a
-management operation that is not held waits at most two cycles. Outside the
-rule it waits for at most three event grants at a time, and the overdue
+Under the traffic rule a run of three is rare. It needs three events
+within four cycles, or events that the slot check held back and that are
+then granted together, or a management grant next to a pair of events.
+When the sweeper is overdue, the forced grant after such a run takes one
+cycle from the events. We have no short argument that the waits of
+`Traffic rule`_ survive every such case. They rest on a bounded check
+instead (``make bank_wait_check``). It feeds one bank through the event
+lanes and the crossbar, with every input free under the traffic rule,
+management at its fastest, ticks whenever the bank can take one and the
+sweeper overdue four cycles after the cut. Over 36 cycles from reset it
+finds no queue head that waits more than two cycles and no management read
+that waits more than two. The same check finds a head that waits three
+cycles when read-clears get the sweeper's slot credit (see `Copy
+slots`_), which is why they keep the plain count. The testbench asserts
+both bounds in every run while its traffic keeps the rule. Outside the rule
+management waits for at most three event grants at a time, and the overdue
 sweeper can delay it only until the copy is done.
 
 Traffic rule
@@ -257,17 +269,16 @@ The derivation:
 
 * An event reaches a queue head in cycle 2 and is written at the end of
   cycle 5+w, so w must be at most 2.
-* Under the rule no forced grant occurs (see `Arbitration`_), so management
-  and the sweeper take only cycles in which no event is eligible. An event
-  then waits only for other events. Because at most two events arrive in
-  any four cycles, at most one other event is ahead of it.
+* Under the rule management takes only cycles in which no event is
+  eligible. An event waits for other events, for the slot check, and for a
+  forced sweep when the sweeper is overdue. Because at most two events
+  arrive in any four cycles, at most one other event is ahead of it.
 * Sweeps and management copies take a slot only while three are free, so
   two slots are kept for events. The writer stores a copy's byte word at
   its add stage and its packet word in the next cycle without a byte word.
-  The slot check for events is conservative
-  (see `Copy slots`_) and can cost an event one cycle, which the bound
-  w of 2 absorbs. In simulation of the bank unit with spread random traffic
-  the largest wait measured was 1.
+  The slot check for events is conservative (see `Copy slots`_).
+* That these delays together stay within w of 2 is shown by the bounded
+  check of `Arbitration`_ and asserted by the testbench, not derived.
 * A lane sends at most one event every two cycles, and each is granted
   within two cycles of reaching the head, so a two-entry queue never fills.
 
@@ -360,10 +371,14 @@ holds every entry's value with exactly the old-epoch events applied.
 Sweeper
 -------
 
-The sweeper walks the entries in order and issues a read operation, with
-the same forwarding as any other, for each entry not yet copied. It steps
-over an entry that is already copied at one entry a cycle, whatever else
-the bank grants. It may issue from C+3, two cycles after the bank sees the
+The sweeper walks the entries upward and issues a read operation, with the
+same forwarding as any other, for each entry not yet copied. After each
+sweep it moves straight to the next entry above it that is neither copied
+nor being copied in the read stage. If its entry is copied by another
+operation while it waits, it moves on in the next cycle, whatever else the
+bank grants. Stepping one entry a cycle instead, a bank whose events copy
+the top entries while forced sweeps take the bottom ones would end its copy
+about 60 cycles late. It may issue from C+3, two cycles after the bank sees the
 cut, when the lane and crossbar registers hold only new-epoch events, in
 any cycle in which no old-epoch head is left. It then uses cycles in which
 nothing else is eligible, and it needs at least three free copy slots.
@@ -371,9 +386,9 @@ nothing else is eligible, and it needs at least three free copy slots.
 A copy-age counter starts at the cut and stops at 255. From C+257, 256
 cycles after the bank saw the cut, the sweeper is overdue and takes forced
 grants (see `Arbitration`_), so a bank that is busy in every cycle still
-finishes its copy. The forced grant waits for a run of event grants rather
-than a free-running phase, so no turn is lost while the sweeper cannot
-issue.
+finishes its copy. The forced grant waits for a run of event and
+management grants rather than a free-running phase, so no turn is lost
+while the sweeper cannot issue.
 
 Copy slots
 ----------
@@ -390,10 +405,16 @@ at the start of its cycle.
 * A new-epoch event is not eligible while all four slots are taken, even
   if its entry is already copied. There is no bypass.
 * A sweep or a read-clear takes a slot only while at least three are free,
-  which keeps two for a pair of events.
+  which keeps two for a pair of events. For a sweep, a slot that the read
+  stage returns in the same cycle, because its entry was already copied,
+  counts as free. Otherwise an event on a copied entry, granted in the
+  cycle before, would hold off the sweeper in every second free cycle. A
+  read-clear does not get this credit. With it, a read-clear and a forced
+  sweep could start four copies in four cycles and hold an event for three
+  cycles under the traffic rule.
 
 ``copy_pending`` falls at the end of the first cycle in which the sweeper
-has passed the last entry and every slot is free. ``copy_busy`` is
+has no entry left and every slot is free. ``copy_busy`` is
 ``copy_pending`` or the bank's cut pulse, so it is high from C+1 until the
 copy is done. No old-epoch operation is in flight then.
 
@@ -452,18 +473,31 @@ slowest bank.
        write is in C+323.
    * - Bank busy in every cycle
      - No free cycle before the sweeper is overdue in C+257. From then a
-       forced sweep follows every three event grants, one every four
-       cycles, and its two words are written in g+2 and g+3. At most 128
-       sweeps are needed, so the last is granted by C+765 and the last
-       write is in C+768.
-   * - Any other load
-     - Between the two. Entries copied by events shorten the sweep. After
-       C+257 a forced grant that cannot go to the sweeper for want of three
-       free slots means that the writer holds at least two entries, so at
-       least one entry is finished in every four cycles either way.
+       forced sweep follows every three event or management grants, one
+       every four cycles, and its two words are written in g+2 and g+3. At
+       most 128 sweeps are needed, so the last is granted by C+765 and the
+       last write is in C+768.
+   * - Any other load, management included
+     - No later than a bank busy in every cycle, by the argument below,
+       which the runs after the table support but do not prove.
 
-In simulation of the bank unit, a bank busy in every cycle across a cut
-finished its copy in 737 cycles, inside the bound of the second row.
+From C+257 three event or management grants in a row earn a forced grant.
+It goes to the sweeper unless the sweeper lacks slots, and because the
+sweeper counts a slot returned in the read stage as free, it lacks them only
+while at least two uncopied entries are on their way to the store. A cycle
+without any grant means the same. The sweeper always stands on an entry not
+yet copied, so each of its grants copies one, and entries copied by events
+and read-clears shorten the sweep. So from C+257 at least one entry is
+finished in every four cycles, as in a bank busy in every cycle.
+
+The testbench's overflow run loads one bank with two events in every three
+cycles while management reads and read-clears its counters, and checks
+every header against the bound. A bank-level harness used while the
+arbitration was changed (not kept in the project) put the header at C+768
+at worst over every periodic event pattern of period 4 to 9 (9,828
+patterns), against C+828 with the sweeper stepping one entry a cycle, and
+the last store write at C+764 at worst over 20,000 random loads with
+management.
 
 With the last store write in W, ``copy_pending`` falls at the end of W+1,
 the formatter sees every copy done in W+2 and offers the header in W+3, and
@@ -472,7 +506,9 @@ last packet was an export, the egress sends the response first, which adds
 one cycle. With ``mgmt_out_tready`` high:
 
 * The header is on ``mgmt_out_tdata`` at most 773 cycles (687 ns) after the
-  cut cycle, and 327 or 328 cycles after it when every bank is idle.
+  cut cycle, and 327 or 328 cycles after it when every bank is idle and no
+  counter request reaches a bank during the copy. Management operations
+  take free cycles ahead of the sweeper.
 * Entry reads start in the cycle after the header is accepted. The formatter
   reads the byte word and then the packet word of each entry from one
   store, so the first entry beat is on the port five cycles after the
@@ -605,8 +641,7 @@ A header is taken only while the response queue, which has two entries, has
 room, and the response is pushed one cycle after the unit answers. The next
 header may wait in the beat register while a request executes.
 ``mgmt_in_tready`` is low while that register holds a beat not yet taken,
-in the cycle after a transfer, and while the queue is full or becomes full
-in that cycle.
+in the cycle after a transfer, and while the queue is full.
 
 The egress (``tlm_egress``) sits inside the export formatter, on its gated
 clock. It merges the response queue and the export packet, switches source
@@ -633,7 +668,8 @@ both directions.
 * The ``core_clk`` side sees the synchronized request and, if armed, gives
   a one-cycle tick and takes the ToD from the hold register. The hold
   register has been stable for at least two ``core_clk`` cycles by then.
-  The acknowledge follows the synchronized request.
+  The acknowledge follows the synchronized request, also while the core
+  is in reset.
 * The ``ts_clk`` side drops the request when it sees the acknowledge, and it
   is idle again once it sees the acknowledge low.
 
@@ -673,7 +709,9 @@ synchronizer for a late resolving first stage:
 * Edge 12 can take a new pulse.
 
 Pulses 12 ``ts_clk`` cycles (48 ns) or more apart are therefore always
-taken. The export takes far longer, so this spacing never limits the
+taken. The count holds when the first pulse comes during a core reset,
+because the acknowledge follows the request in reset too. Such a pulse
+makes no tick, but the next one is taken 12 cycles after it. The export takes far longer, so this spacing never limits the
 block.
 
 Crossing constraints
@@ -704,13 +742,17 @@ Core reset alone
 While ``core_rst_sync_n`` is low, lane inputs are ignored and every unit
 holds its control state at reset. Valid bits clear, so every counter and
 histogram word reads zero afterwards, and the link-status groups start with
-their zeroing rotation. The timestamp core side comes out unarmed and drops
-a request that is already high without a tick, and it arms only once it has
-seen the request low.
+their zeroing rotation. The timestamp core side is unarmed in reset, and
+it arms only once it has seen the request low after the release. Its
+acknowledge keeps following the request through the reset.
 
-The ``ts_clk`` side is not reset. If it was waiting for the acknowledge,
-the unarmed core side acknowledges the request without a tick, and the
-handshake finishes normally.
+The ``ts_clk`` side is not reset. A request that it raises before or during
+the core reset is acknowledged without a tick, and its handshake runs as in
+normal operation, inside the reset or across the release. A request still
+high at the release is dropped the same way. The ``ts_clk`` side is then
+idle again within the round trip of `Epoch spacing`_, so a pulse taken
+during the reset holds off no later pulse for longer than a taken pulse
+does.
 
 Timestamp reset alone
 ---------------------
@@ -734,16 +776,17 @@ reset by the second edge. The request synchronizer is not reset, so it shows
 the true request at release whatever the length. On these grounds alone
 8 cycles would leave ample margin.
 
-The longer figure comes from the software request. Reset clears the software
-request flop at the first edge, but the ``ts_clk`` side can still see it
-high for four ``ts_clk`` edges and raise a request from it up to 16.9 ns
-after the assertion. That request is through the core synchronizer by
-20.5 ns. The core side must still be in reset then, so that it sees the
-request high before it can arm and drops it. Its logic first runs at the
-fourth edge after ``core_rst_n`` rises, at least 2.7 ns after the release,
-so the port must stay low for 17.8 ns, or 21 cycles. We specify 24. A
-shorter reset followed at once by a write of snapshot_enable can give a cut
-from a TICK that the reset cancelled.
+The longer figure comes from the software request. The acknowledge plays no
+part in it, since it follows the request in reset and out of it. Reset
+clears the software request flop at the first edge, but the ``ts_clk`` side
+can still see it high for four ``ts_clk`` edges and raise a request from it
+up to 16.9 ns after the assertion. That request is through the core
+synchronizer by 20.5 ns. The core side must still be in reset then, so that
+it sees the request high before it can arm and drops it. Its logic first
+runs at the fourth edge after ``core_rst_n`` rises, at least 2.7 ns after
+the release, so the port must stay low for 17.8 ns, or 21 cycles. We
+specify 24. A shorter reset followed at once by a write of snapshot_enable
+can give a cut from a TICK that the reset cancelled.
 
 ``ts_rst_n`` must stay low for at least 8 ``ts_clk`` cycles. One edge drops
 the request and clears the software synchronizer, and the release adds
@@ -847,9 +890,9 @@ cells, at most 35% of the count, are kept to the paths that need them.
 Synthesis maps to LVT cells, and SLVT cells enter only through timing
 repair. The ratio is measured from the idle and workload runs on the final
 netlist with parasitics (``make power_ratio``). On the final database
-``11_vt`` of rev A it is 14.62%: 3.73 mW idle against 25.52 mW under the
-throughput workload, at the typical corner, cells only. Rev B has no routed
-database and so no figure yet.
+``11_vt`` of rev A, built from the RTL before commit e0a304c, it is 14.62%:
+3.73 mW idle against 25.52 mW under the throughput workload, at the typical
+corner, cells only.
 
 Floorplan
 =========
@@ -1146,16 +1189,16 @@ complete and management is answered from every state.
 
 ``murphi/bank_pipe.m`` runs one rule per ``core_clk`` cycle, with the
 lanes, queues, the arbiter of `Arbitration`_ (old-epoch heads, forced grant
-after three event grants, lanes, management, sweep), the grant, read, add
-and write stages, the previous-result register, a cache of three entries,
-valid bits, copy slots, the writer with its byte word at the add stage,
-the sweeper with its forced grant, and the clear-all and read-clear holds.
-Management returns to the bank no sooner than four cycles after its grant.
-It checks the old value of every operation at its add stage, every copy and
-store word, that no new-epoch operation is granted while an old-epoch event
-is left, that a waiting management operation loses at most three grants in
-a row to events and none to a sweep that is not forced, and that a ready
-sweeper loses at most eight grants in a row.
+after three event or management grants, lanes, management, sweep), the
+grant, read, add and write stages, the previous-result register, a cache of
+three entries, valid bits, copy slots, the writer with its byte word at the
+add stage, the sweeper with its forced grant, and the clear-all and read-
+clear holds. Management returns to the bank no sooner than four cycles
+after its grant. It checks the old value of every operation at its add
+stage, every copy and store word, that no new-epoch operation is granted
+while an old-epoch event is left, that a waiting management operation loses
+at most three grants in a row to events and none to a sweep that is not
+forced, and that a ready sweeper loses at most eight grants in a row.
 
 .. list-table::
    :header-rows: 1
@@ -1166,10 +1209,10 @@ sweeper loses at most eight grants in a row.
      - Time (make model run)
    * - ``bank_ops.m``
      - 4,826,304
-     - 133 s
+     - 112 s
    * - ``bank_pipe.m``
-     - 11,076,946
-     - 208 s
+     - 10,940,648
+     - 204 s
 
 Both pass. With one rule broken on purpose (a two-entry cache, the copied
 bit set at the add stage, no clear-all cancellation, no read-clear hold, no
@@ -1201,7 +1244,8 @@ To fit the time limit the models leave out:
   before a read, but the RTL's form is checked only by the bench.
 * conservative slot checks: the model lets a new-epoch event on a copied
   entry and a read-clear of a copied entry go without free slots, where
-  the RTL stalls them
+  the RTL stalls them, and it counts no slot for them when a sweep asks,
+  as the RTL does for one returned in the read stage
 * reset, clock gating, histograms and link-status groups
 
 These parts rest on the bench runs instead.

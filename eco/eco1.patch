@@ -1,7 +1,7 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -244,12 +244,12 @@
+@@ -245,12 +245,12 @@
       -
       - Ignored
  

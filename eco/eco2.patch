@@ -1,9 +1,9 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -663,9 +663,10 @@
+@@ -670,9 +670,10 @@
       - sticky, W1C
-      - A response went out with a status other than OK
+      - A response with a status other than OK entered the response queue
     * - 3
 -     - reserved
 -     - reads 0
@@ -15,7 +15,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 16
       - overrun_enable
       - RW
-@@ -679,15 +680,17 @@
+@@ -686,15 +687,16 @@
       - RW
       - Lets bit 2 set
     * - 19
@@ -37,12 +37,11 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +writes a 1 to it. An event while the enable is 0 is not remembered, and
 +setting the enable later does not recall it. A write clears each sticky bit
 +whose data bit is 1 and loads bits [19:16] from the data. Writes to other
-+bits are ignored. Counting the edge at which the write's last beat
-+transfers as edge 0, the write acts at edge 1.
++bits are ignored.
  
  When an event and a clearing write meet in one cycle, the event wins and the
  bit stays set. A write that changes an enable takes effect from the next
-@@ -695,6 +698,24 @@
+@@ -702,6 +704,24 @@
  register keeps its clock while the rest of management is idle, so no event
  is missed.
  
@@ -67,10 +66,10 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Where requests meet
  ===================
  
-@@ -776,6 +797,10 @@
-        at most one export packet and a header for at most one response.
-    * - Event and a register read of a count
-      - Order free.
+@@ -791,6 +811,10 @@
+        traffic rule. Neither includes one whose port cycle ends at or after
+        the edge at which the response rises. Between them the order is
+        free.
 +   * - Alarm flush and a STATUS write
 +     - A write that clears bit 3 in the cycle in which a flush sets it
 +       leaves the bit set. A write that changes alarm_enable in that cycle
@@ -78,7 +77,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Reset
  =====
-@@ -802,9 +827,9 @@
+@@ -817,9 +841,9 @@
         reset cancelled, is dropped.
     * - ``ts_rst_n`` alone
       - 8 ``ts_clk`` cycles
@@ -116,7 +115,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  
  Management and egress
  =====================
-@@ -623,6 +634,53 @@
+@@ -622,6 +633,53 @@
  by their own reset synchronizer (``port_arst_n``), so they fall at the
  moment ``core_rst_n`` is asserted. They are kept out of the scan chains.
  
@@ -170,7 +169,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  Timestamp crossing
  ==================
  
-@@ -797,8 +855,8 @@
+@@ -796,8 +854,8 @@
  the status register stay on the ungated clock. No port input reaches a gate
  enable directly, because a gate near the root sees its clock well ahead of
  the registers' mean arrival that the port budgets count from. The status register is there so

@@ -427,6 +427,17 @@ gives that. Clocks are ideal before the clock tree.
      - n/a
      - n/a (core_clk spread 73.7 ps at SS, estimate; a trial of the timing checks on the first 11_vt passed all but electrical, one data pin's slew, since mended)
      - `release.rst <release.rst>`__
+   * - RTL fixes: epoch pulse after a core reset, bank copy under load
+     - e0a304c, 9599827
+     - RTL, bench and bounded checks; layout started again from synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a (loaded-bank header 393 cycles after the cut, was 923 to 959)
+     - `copy_and_epoch_fixes.rst <copy_and_epoch_fixes.rst>`__
 
 The function checks of the RTL (bench, mutants, coverage, goals) are in
 `function_checks.rst <function_checks.rst>`_.

@@ -4,13 +4,17 @@ Mesite-TLM is the statistics and link-health telemetry engine of one 64-link qua
 
 ![Routed layout](doc/img/mesite_tlm_routed.png)
 
-The picture shows the signed-off final database `11_vt` (the repaired block after its touch-up, the split of its last slow clock leaf and threshold-voltage swaps, scripts of commit 09d103c): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band. The placed block is in [doc/img/mesite_tlm_placed.png](doc/img/mesite_tlm_placed.png).
+The picture shows the final database `11_vt` built from the RTL before the fixes of commits e0a304c and 9599827 (scripts of commit 09d103c, signed off): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band. The placed block is in [doc/img/mesite_tlm_placed.png](doc/img/mesite_tlm_placed.png).
 
-**Status: signed off once, release 1.0 open.** Rev A and both ECO levels each have a recorded sign-off run that ended SIGNOFF PASS (runs/signoff.csv): rev A on `11_vt` built by the scripts of commit 09d103c (28 checks passed, the rest not applicable, signoff/pending empty), ECO 1 (`mesite_tlm_eco1`) and rev B (`mesite_tlm_eco2`) on their routed databases built by the scripts of commit 6f0f69a (29 checks passed each, frozen layout included). Those databases went with the build folder when the machine was replaced, and the committed flow no longer rebuilds them bit for bit: the post-route repair now routes only the nets it changed instead of the whole block again, it and the touch-up time the nets they change with their placement estimate instead of with no wire, and the repair's, the touch-up's and the leaf split's routes lift the clock spacing rule from the wires they keep, as the ECO levels' routes do (runs/release.rst). The `11_vt` and ECO databases that `make` builds now are therefore new and not yet signed off; the figures in the tables below are those of the signed-off databases. The release run rebuilt `11_vt` with the changed chain (commit 56d99ef, runs/release.rst): the repair's incremental route took 48 min instead of a full reroute, the routed core_clk spread read 72.1 ps at SS after it (105.1 ps on the signed-off build), and the flow's final report on the new `11_vt` gives setup +10.3 ps at SS, hold +4.2 ps at FF and a spread of 73.7 ps at SS (the SRAM pins' figures are estimates on the typical-only SRAM model). A trial run of the command's timing checks (`--only timing`, no sign-off) on the `11_vt` built just before passed slack, clocks, sdc, exceptions, corners and parasitics and failed electrical on one data pin's slew (344.5 ps against 320 ps at SS), which the threshold-voltage stage now mends; a trial of the electrical and layout checks on the rebuilt `11_vt` passed all of them (worst IR drop 1.79%, an estimate on the macros' stated power; 0 router violations), while DRC, LVS and the function, logic and project checks have not run on it. The closure pass rebuilt the power grid (IR drop 1.20% on VDD, 1.77% on VSS against 2%). The post-route repair (`make eco`) mends the clock tree on the routed block's extraction, repairs timing and routes the changed nets again (`8_eco`; on the signed-off build it routed the repaired placement again in full); the touch-up (`make touch`) repairs what that route left and routes only the changed nets (`9_touch`); the leaf split (`make leaf`) gives the last slow register clock pin a leaf buffer of its own and routes the split leaf incrementally (`10_leaf`); the threshold-voltage swaps (`make vt`) then change cells between the kit's flavours, whose layouts are the same on every routing layer, so the route and its extraction stay; on the signed-off `11_vt` they changed 82 cells, balanced the clock tree (core_clk spread 74.4 ps at SS) and mended setup (+8.2 ps at SS) and hold (+1.4 ps at SS, +5.2 ps at FF). ECO 1 is transplanted into `11_vt` and ECO 2 into ECO 1's database, which gives rev B; on the signed-off databases ECO 1 added 69 cells and moved 13, ECO 2 added 54, removed 10 and moved 6, against the goal of 200 per ECO, and `make handoff` wrote both revisions' views, with identical pin order. The four-state bench is now patched with each level. The project's own checks (`make level_checks`) passed 19 of 19 at rev A and 17 of 17 at ECO 1; at rev B the three four-state checks passed, 3 of 3, and its full run of 17 checks was cut off with the machine before it ended; a later run of rev B's seven checks that read no layout (four-state, bench assertions, copy-slot proof and their tests) passed 7 of 7 at commit b614e52, and the ten that read its layout have not run on the patched bench (runs/eco_levels.rst, runs/release.rst). What is open: release 1.0. `make signoff` is the release (all three levels to GDS, the command with `--release` on each, every level's own checks, the hand-off). Its first run from a clean checkout (commit a97f175) was cut off in its first detailed route when the machine was replaced; a second run started on the new machine from the same commit, and goes on from its last finished stage with the changed repair, touch-up and leaf split (runs/release.rst). With the rule in place the touch-up's and the leaf split's routes took 2.7 and 2.6 hours on the earlier machine, most of it in passes over the kept clock wires; the new machine runs a detailed route about twice as slowly (first route 4.3 h), yet with the rule lifted the touch-up's route took 40 min there, and the leaf split had no pin to split. The release run stands at the ECO levels' layouts, which with the three sign-off runs, the level checks and the hand-off are still to run, so the release spans sessions.
+**Status: not signed off.** Two faults were found at the ports after sign-off and mended in the base RTL, so both revisions carry the fixes (runs/copy_and_epoch_fixes.rst). A `ts_epoch` pulse taken during a core reset kept the crossing busy past the release, so a pulse soon after the release was lost; the core side now acknowledges through the reset. A bank with two events in every three cycles and management reading its counters finished its copy late, so headers reached the port up to 959 cycles after the cut against 773 and ticks 1,800 cycles apart became overruns; management grants now count towards the overdue sweeper's forced grant, the sweeper counts a slot returned in the read stage as free and moves straight to the next uncopied entry. The bench has a failing case for each (runs `core_reset` and `overflow`), and `make bank_wait_check` bounds the traffic rule's waits with the new arbitration. Every database is therefore being built again from the changed RTL, and none of the new ones has been signed off. The recorded sign-off runs in runs/signoff.csv (SIGNOFF PASS at all three levels) and every figure in the tables below were made on the RTL before the fixes; the layout figures will change. The release run (`make signoff THREADS=12`) started from commit 9599827 with an empty build folder; where it stands is recorded in runs/release.rst. After it, `make record` renews runs/signoff.csv for the new databases. Still open besides: the core_clk spread aim of 70 ps (73.7 ps at SS on the last `11_vt` built, against the 80 ps limit).
 
-**RTL freeze.** The RTL is frozen at commit 89e8412, the last commit that changed rtl/ or models/. The first full pass called for no RTL change: its misses lie in the power grid and in repair. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message and in runs/.
+The chain to rev A's final database is synthesis, floorplan, scan stitching, placement, clock tree, global route and detailed route, then the post-route repair (`make eco`, which mends the clock tree on the routed block's extraction, repairs timing and routes only the changed nets, `8_eco`), the touch-up (`make touch`, `9_touch`), the leaf split (`make leaf`, `10_leaf`) and the threshold-voltage swaps (`make vt`, `11_vt`), whose cell layouts are the same on every routing layer, so the route and its extraction stay. ECO 1 is transplanted into `11_vt` and ECO 2 into ECO 1's database, and a last flavour stage on rev B (`make eco2_vt`, `9_vt`) swaps data-path cells only. `make signoff` is the release: all three levels to GDS, the command with `--release` on each, every level's own checks, and the hand-off.
+
+**RTL freeze.** The RTL was frozen at commit 89e8412 and changed at commits e0a304c and 9599827 to mend the two faults above, for the reasons given in their commit messages and in runs/copy_and_epoch_fixes.rst. Any further RTL change needs a reason from a report, a review or a failing test, written in its commit message and in runs/.
 
 ## Targets and measured results
+
+Every figure in this section was measured on the databases built from the RTL before commit e0a304c; none has been measured on the changed RTL yet.
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
@@ -60,7 +64,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only a
 make ci
 ```
 
-This is what CI runs (through `.ci/run`). It runs `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset checks with their failing cases, the copy-slot proof and its failing case, the flow through global placement and scan stitching with the floorplan check and its failing case, and `signoff run --early` on the stitched database; for both ECO levels, the patch tree's failing case, the failing cases of the levels' flavour stage (`make test_eco_level_vt`), the bench on the patched tree and `signoff run --early` on the patched, synthesized netlist. It then prints the number of steps passed and failed.
+This is what CI runs (through `.ci/run`). It runs `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset checks with their failing cases, the copy-slot proof and the bank wait check with their failing cases, the flow through global placement and scan stitching with the floorplan check and its failing case, and `signoff run --early` on the stitched database; for both ECO levels, the patch tree's failing case, the failing cases of the levels' flavour stage (`make test_eco_level_vt`), the bench on the patched tree and `signoff run --early` on the patched, synthesized netlist. It then prints the number of steps passed and failed.
 
 ## Building
 
@@ -103,6 +107,7 @@ The project's own checks, which `make signoff` runs after the command, each with
 | `make power_sources` | the IR-drop feed points in all three sign-off configurations match the floorplan's straps |
 | `make bench_assertions` | every bench run with the bound assertions on clock-gate enables, macro read enables and the read-clear hold |
 | `make copy_slot_proof` | the copy-slot bound of the counter bank, proved by k-induction (sby) |
+| `make bank_wait_check` | bounded check (sby, 36 cycles) that a bank under the traffic rule keeps every queue head and management read within two cycles of waiting, with the sweeper overdue; cover traces show the worst cases reached |
 | `make test_pin_order` | the pin-order writer rejects a pin off the die edge |
 
 The functional SDC sets no slew limit on clock paths, so no clock slew script is needed. The design is flat, so sign-off's timing is the flat timing.
