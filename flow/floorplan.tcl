@@ -63,7 +63,9 @@ foreach inst [$block getInsts] {
 puts "Clock gates with a constant enable removed: $gates_removed"
 
 # CORE OUTLINE
-# The core is a 2:1 rectangle at 46% utilization of cells and macros, on the row and site grid.
+# The core is a 2:1 rectangle on the row and site grid, 473 rows by 4,730 sites. It was sized at RTL freeze
+# for 46% utilization of cells and macros and is fixed since, because the outline is one of the limits. RTL
+# changes after the freeze move the utilization instead.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -77,8 +79,8 @@ foreach inst [$block getInsts] {
 }
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {$row_height * round(sqrt(($cell_area + $macro_area) / 0.46 / 2.0) / $row_height)}]
-set core_width [expr {$site_width * round(2.0 * $core_height / $site_width)}]
+set core_height [expr {$row_height * 473}]
+set core_width [expr {$site_width * 4730}]
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -59,10 +59,17 @@ set ratio [expr {$core_width / $core_height}]
 if {abs($ratio - 2.0) > 0.01} {
   lappend faults [format "core is %.2f x %.2f um, a ratio of %.3f" $core_width $core_height $ratio]
 }
-judge "outline 2:1, wide side north and south" $faults
+lassign [box_um $die] die_x0 die_y0 die_x1 die_y1
+if {abs($die_x1 - $die_x0 - 257.58) > 0.001 || abs($die_y1 - $die_y0 - 129.87) > 0.001} {
+  lappend faults [format "die is %.2f x %.2f um, not the 257.58 x 129.87 um outline fixed at RTL freeze" \
+    [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
+}
+judge "outline 2:1 and as fixed at RTL freeze, wide side north and south" $faults
 
 # UTILIZATION
-# Cells, taps and macros over the core. The floorplan starts at 46%, and placement may add a few points of repair.
+# Cells, taps and macros over the core. The outline was sized for 46% at RTL freeze (46.6% with taps) and is
+# fixed since, so the RTL changes after the freeze start the floorplan a little higher. Placement may add a few
+# points of repair.
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
@@ -80,8 +87,8 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core
 set faults {}
 if {$cells == 0} {
   lappend faults "no standard cells, so the utilization cannot be judged"
-} elseif {$stage eq "floorplan" && abs($utilization - 46.0) > 1.0} {
-  lappend faults [format "utilization %.1f%%, not 46%% within a point" $utilization]
+} elseif {$stage eq "floorplan" && ($utilization < 45.0 || $utilization > 48.0)} {
+  lappend faults [format "utilization %.1f%%, outside 45%% to 48%% at the floorplan" $utilization]
 } elseif {$stage eq "placed" && ($utilization < 45.0 || $utilization > 52.0)} {
   lappend faults [format "utilization %.1f%%, outside 45%% to 52%% after repair" $utilization]
 }
