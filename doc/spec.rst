@@ -937,8 +937,12 @@ and macros over the core, the core is (6,884 + 7,116) / 0.46 = 30,435 um2,
 and a 2:1 outline gives about 247 by 123 um, wide side north and south, with
 macros on 23% of it. The floorplan script swaps every flop for its scan
 version before it sizes the core, and the scan flops are larger, so the
-outline it builds is somewhat larger than this estimate. It computes the
-outline from the cell area after the swap, on the row and site grid.
+outline is somewhat larger than this estimate. At RTL freeze the cell area
+after the swap gave a core of 473 rows by 4,730 sites, 255.42 by 127.71 um
+(die 257.58 by 129.87 um, 46.6% with taps). That outline is one of the
+limits since and the floorplan script builds it as it is. The RTL fixes
+after the freeze (commits e0a304c and 9599827) add about 240 um2 of cells,
+so the floorplan now starts at 47.6%.
 
 Bands
 -----

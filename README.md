@@ -30,6 +30,7 @@ Every figure in this section was measured on the databases built from the RTL be
 | idle standard-cell power | at most 15% of full load | 14.62% (3.73 mW idle, 25.52 mW workload, TT, own extraction) | make power_ratio on 11_vt (09d103c) | met |
 | SLVT share | at most 35% of cells | 1.7% (1,085) | make check_cells on 11_vt (09d103c) | met |
 | outline and utilization | 2:1, starting at 46%, die at most 33,460 um2 | core 255.42 x 127.71 um, 46.6% at floorplan, 51.3% on 11_vt | make check_cells on 11_vt (09d103c) | met |
+| starting utilization after the RTL fixes | 46% | 47.6% at the floorplan: the outline stays as fixed at RTL freeze (a limit), and the fixes add about 240 um2 of cells | make check_floorplan (16c5b20) | missed, listed in signoff/pending |
 | pin edges, macro bands, routing layers | as specified | floorplan check passes; signals on M2 to M7 | placement (8d39838) | met |
 | static IR drop | 2% per rail | 1.20% on VDD, 1.77% on VSS, at 187.5 mW (estimate: typical-only macro models) | sign-off of the final block 11_vt (09d103c) | met |
 | DRC, LVS, routing | clean | pass on 11_vt; DRC 0 violations on 68 of 338 windows, and on the 68 windows of a second draw (--seed 2, own run) | sign-off of the final block 11_vt (09d103c) | met |
