@@ -127,4 +127,51 @@ Layout
 Every database is built again from the changed RTL. The release run
 (``make signoff THREADS=12`` in a clean clone) started from e0a304c and was
 stopped in its global route when the second fix came. It started again
-from 9599827 with an empty build folder.
+from 9599827 with an empty build folder and was stopped at the clock tree,
+because its floorplan sized the core from the new cell area: the die came
+out 260.28 by 131.22 um, 34,154 um2 against the specification's limit of
+33,460 um2. The floorplan now builds the outline fixed at RTL freeze
+(commit 16c5b20), and the floorplan check holds the die to it. The
+starting utilization is then 47.6% (46.6% at freeze), which is listed as a
+miss in ``signoff/pending``. A bank synthesized alone (flow's synthesis
+script) gives 1,195.9 um2 before the fixes, 1,206.1 um2 at e0a304c and
+1,256.2 um2 at 9599827, so most of the growth is the search for the next
+uncopied entry. A two-level search (16 groups of 8 entries) gave
+1,249.6 um2 and was not taken.
+
+The third start, from 16c5b20, reached the detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - synthesis
+     - 210
+     -
+   * - floorplan, scan stitching
+     - 30, 83
+     - core 255.42 x 127.71 um, utilization 47.6% with taps
+   * - placement
+     - 818
+     -
+   * - clock tree
+     - 1,048
+     - setup -2.6 ps at SS, hold -3.7 ps at FF, 66,174 cells
+   * - global route and repair
+     - 2,430
+     - setup -33.4 ps at SS (TNS -680.0 ps), hold -26.7 ps at FF and
+       -22.6 ps at SS, 67,801 cells, utilization 52.2%
+
+The earlier release run at 849418c read -14.3 ps at the same point. The worst
+path now starts at ``u_bank0.read_entry``, goes through the copied-map
+lookup of the slot that the read stage returns, the sweeper's slot check,
+the forced grant and management's ``op_ready``, and ends at
+``u_status.sticky[1]``, with the bank's gated clock 197 ps later than the
+status register's. That path is new with the sweeper's slot credit. The
+detailed route was running when this record was written, and the
+repair, touch-up, leaf split, flavour swaps, both ECO levels, the sign-off
+runs, the level checks and the hand-off have not run on the changed RTL.
+The ECO levels' frozen except lists name cells of the old layout and will
+need the new layout's names.

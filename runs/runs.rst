@@ -429,7 +429,7 @@ gives that. Clocks are ideal before the clock tree.
      - `release.rst <release.rst>`__
    * - RTL fixes: epoch pulse after a core reset, bank copy under load
      - e0a304c, 9599827
-     - RTL, bench and bounded checks; layout started again from synthesis
+     - RTL, bench and bounded checks; layout from synthesis to the detailed route (running), setup -33.4 ps at SS after the global-route repair
      - n/a
      - n/a
      - n/a
