@@ -92,7 +92,8 @@ proc eco_read_kept_extraction {names} {
   puts "extraction read without $in_spef changed nets; $estimated of them estimated from the placement"
   return $in_spef
 }
-set dropped [concat $split_leaves $chain_nets]
+# A net that two edits touched is named once, as the extraction names it once.
+set dropped [lsort -unique [concat $split_leaves $chain_nets]]
 if {[eco_read_kept_extraction $dropped] != [llength $dropped]} {
   error "the extraction lacks some of the nets [join $dropped {, }]"
 }
