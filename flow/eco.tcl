@@ -98,6 +98,15 @@ if {[eco_read_kept_extraction $dropped] != [llength $dropped]} {
   error "the extraction lacks some of the nets [join $dropped {, }]"
 }
 report_clock_spread "after $split new leaf buffers and $removed delay buffers removed"
+# A top-level gate 15 ps or more after the target is driven from a buffer output within 40 um higher up its chain.
+lassign [eco_promote_late_gates 15.0 40.0] gates_promoted gate_nets
+if {$gates_promoted} {
+  set dropped [lsort -unique [concat $dropped $gate_nets]]
+  if {[eco_read_kept_extraction $dropped] != [llength $dropped]} {
+    error "the extraction lacks some of the nets [join $dropped {, }]"
+  }
+}
+report_clock_spread "after $gates_promoted late gates driven from higher up"
 set inserted [eco_lengthen_early_gates BUFx4_ASAP7_75t_L 25.0]
 report_clock_spread "after $inserted delay buffers inserted"
 
@@ -113,7 +122,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-eco_read_kept_extraction [lsort -unique [concat $split_leaves $chain_nets $inserted_nets]]
+eco_read_kept_extraction [lsort -unique [concat $dropped $inserted_nets]]
 report_clock_spread "after $promoted SRAM clock buffers moved up"
 report_slack "clock mended, before repair"
 

@@ -7,6 +7,7 @@
 #   buffer's input net and placed among them, so that their level in the tree is unchanged;
 # - late gates lose delay buffers from the front of the chain that the tree stage put after them, and the tree
 #   builder's own delay buffers go where every sink below them is late;
+# - late top-level gates are driven from higher up the buffer chain above them, and buffers left driving nothing go;
 # - early gates get delay buffers at their output;
 # - late SRAM clock buffers are driven from higher up their gate's tree.
 # The target is the ungated registers' mean arrival. Nets that an edit touches lose their extracted parasitics and
@@ -392,6 +393,67 @@ proc eco_promote_late_macros {margin} {
     lappend nets [$old getName] [$best getName]
     incr promoted
     puts "[sta::get_full_name $pin] [format %.1f [expr {$arrival - $target}]] ps off: [$buffer getName] driven from [$best getName], [format %.1f $best_offset] ps expected"
+  }
+  return [list $promoted $nets]
+}
+
+# A top-level gate whose registers arrive late is driven from higher up the buffer chain above it, as a late SRAM
+# clock pin is: the gate then arrives earlier by the difference in arrival between the two drivers' outputs. The
+# tree builder can hang a gate on a leaf buffer placed among other sinks far from it, so that, routed, the leaf's
+# two long nets and the gate's slower edge put the gate's registers tens of ps after the estimate. A driver more
+# than max_um from the gate is not taken, since its new wire is not counted.
+proc eco_promote_late_gates {margin max_um} {
+  lassign [eco_gate_arrivals] target means
+  set promoted 0
+  set nets {}
+  dict for {gate entry} $means {
+    lassign $entry gate_level mean
+    if {$gate_level != 1 || $mean - $target < $margin} continue
+    set old [[$gate findITerm CLK] getNet]
+    set first [net_driver $old]
+    if {$first eq "" || ![string match BUF* [[[$first getInst] getMaster] getName]]} continue
+    set base [get_property [get_pins [[$first getInst] getName]/Y] arrival_max_rise]
+    lassign [$gate getLocation] gate_x gate_y
+    set best $old
+    set best_offset [expr {$mean - $target}]
+    set input $old
+    while {1} {
+      set driver [[net_driver $input] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} break
+      set input [[$driver findITerm A] getNet]
+      set upper [net_driver $input]
+      if {$upper eq "" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} break
+      lassign [[$upper getInst] getLocation] upper_x upper_y
+      if {(abs($upper_x - $gate_x) + abs($upper_y - $gate_y)) / 1000.0 > $max_um} continue
+      set earlier [expr {$base - [get_property [get_pins [[$upper getInst] getName]/Y] arrival_max_rise]}]
+      set offset [expr {$mean - $earlier - $target}]
+      if {abs($offset) < abs($best_offset)} {
+        set best $input
+        set best_offset $offset
+      }
+    }
+    if {$best eq $old || ($mean - $target) - abs($best_offset) < $margin} continue
+    eco_unroute_net $old
+    eco_unroute_net $best
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $best
+    lappend ::eco_clock_touched $gate
+    lappend nets [$old getName] [$best getName]
+    # Buffers left driving nothing go, up to the first net that still has a load.
+    while {![llength [lmap term [$old getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]} {
+      set driver [net_driver $old]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set buffer [$driver getInst]
+      set above [[$buffer findITerm A] getNet]
+      eco_unroute_net $above
+      lappend nets [$above getName]
+      puts "[$buffer getName] left driving nothing, removed"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $old
+      set old $above
+    }
+    incr promoted
+    puts "[$gate getName] mean [format %.1f [expr {$mean - $target}]] ps off: driven from [$best getName], [format %.1f $best_offset] ps expected"
   }
   return [list $promoted $nets]
 }

@@ -169,9 +169,207 @@ path now starts at ``u_bank0.read_entry``, goes through the copied-map
 lookup of the slot that the read stage returns, the sweeper's slot check,
 the forced grant and management's ``op_ready``, and ends at
 ``u_status.sticky[1]``, with the bank's gated clock 197 ps later than the
-status register's. That path is new with the sweeper's slot credit. The
-detailed route was running when this record was written, and the
-repair, touch-up, leaf split, flavour swaps, both ECO levels, the sign-off
-runs, the level checks and the hand-off have not run on the changed RTL.
-The ECO levels' frozen except lists name cells of the old layout and will
-need the new layout's names.
+status register's. That path is new with the sweeper's slot credit. Its
+logic, clock-to-output included, takes 679.9 ps of the 888.9 ps period; the
+miss comes from the launch clock (699.2 ps) against the capture clock
+(502.2 ps) as the global route's estimates time them, while the clock tree
+stage read the registers' arrivals at SS between 461.2 and 552.0 ps. The
+RTL was therefore left as it is, and the run went on to the detailed
+route, whose extraction times the clock tree as built, and to the repair,
+whose clock edits balance it.
+
+The detailed route (``make signoff THREADS=12`` continued from the saved
+``6_grt`` in the same clone) took 11,976 s at a peak of 40.1 GB: passes of
+39, 61, 43 and 28 min, then 4, 1 and 15 min (24,047, 3,436, 2,407, 90, 9, 8
+and 0 markers). The flow's final report on ``7_route`` with its extraction
+(``reports/7_route_final.txt``) reads setup -45.1 ps at SS (TNS -735.6 ps)
+and +206.6 ps at FF, hold -23.8 ps at FF and -7.8 ps at SS. The worst setup
+path is no longer the one above: it runs from ``u_crossbar.head_valid[12]``
+through a hold buffer (103.3 ps), the bank's arbitration and the grant
+entry select to ``u_bank3``'s SRAM read address, with launch and capture
+clocks 16.4 ps apart. The worst hold paths end at
+``u_bank0.read_bytes[8]`` and ``[0]``. The SRAM timing in these figures
+rests on the typical-only SRAM model, so they are estimates for the SRAM
+pins.
+
+The repair stage (``flow/eco.tcl``) then stopped after 260 s, before its
+first timing step: the chain shortening and the delay-buffer skip had both
+changed ``delaynet_8_core_clk``, so its list of changed nets held 31 names
+for the 30 nets cut from the extraction, and the guard that every changed
+net was cut failed although all 30 were. The list is now made unique
+(commit c2e92e4), as the second reading of the extraction already did, and
+the run went on from ``7_route``.
+
+The repair's clock edits on this route
+--------------------------------------
+
+The repair's report (``reports/8_eco.txt``) reads the core_clk arrivals
+at SS from the routed extraction and then from its own estimates of the
+changed nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - registers at SS (ps)
+     - spread (ps)
+   * - as routed
+     - 474.3 to 614.1
+     - 139.8
+   * - 41 new leaf buffers, 17 delay buffers removed
+     - 457.8 to 612.8
+     - 155.0
+   * - 0 delay buffers inserted, 18 SRAM clock buffers moved up
+     - 457.8 to 610.0
+     - 152.2
+
+The earlier release run's repair went from 128.8 to 70.6 ps in the same
+steps (runs/release.rst). Its timing repair then met setup (+4.9 ps at
+SS) and hold (+8.0 ps at FF, +6.4 ps at SS) on its estimates, with 296
+cells added and 99 resized. With the spread at 152 ps, the own clock
+check's 80 ps limit and the sign-off's port-register window cannot be met
+from this repair, whatever its routed timing reads.
+
+A probe in a scratch folder (own script, not committed) read each
+register's arrival at SS on ``7_route`` with its extraction, grouped by
+the clock gate nearest above it, and compared the groups with the tree
+stage's own estimates (a repeat of the tree stage in a scratch folder at
+3 threads, which gave the same spread figures as the run's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - count
+     - mean at the tree stage (estimate, ps)
+     - routed mean (min to max, ps)
+   * - ungated
+     - 656
+     - 507.6
+     - 491.0 (474.3 to 518.0)
+   * - ``u_bank0``
+     - 764
+     - 513.0
+     - 593.8 (578.6 to 605.6)
+   * - ``u_bank1``
+     - 764
+     - 511.6
+     - 523.5 (507.4 to 548.1)
+   * - ``u_bank2``
+     - 764
+     - 510.0
+     - 541.3 (481.8 to 566.3)
+   * - ``u_bank3``
+     - 764
+     - 519.4
+     - 562.3 (536.0 to 613.8)
+   * - ``u_export``
+     - 107
+     - 522.2
+     - 565.7 (557.2 to 614.1)
+   * - ``u_mgmt``
+     - 44
+     - 517.8
+     - 529.7 (524.0 to 536.1)
+
+The tree stage balanced the gates' means to within 12 ps of the ungated
+mean on its estimates; routed, the bank trees came 12 to 81 ps later than
+estimated and the ungated registers 17 ps earlier. The repair's clock
+edits judge gates against the ungated registers' mean (489.1 ps here):
+they take delay buffers out of chains after a late gate and skip the tree
+builder's delay buffers above it, but leave a late gate alone when it has
+no chain. ``u_bank0``'s registers hang from the root through two of the
+tree builder's delay buffers, a leaf buffer, the gate (an ICGx1 taking
+98 ps at SS) and four buffer levels; the repair skipped one of the delay
+buffers (35 ps), which still leaves the bank about 70 ps after the target.
+Inside ``u_bank2`` and ``u_bank3`` the branches below the gate spread by
+42 ps (one register of ``u_bank2`` on a branch buffer at 481.8 ps aside)
+and 78 ps, which no edit at the gate can mend.
+
+A trial of a stronger gate cell for the late gates (ICGx3 for 26 gates
+whose own registers were over 20 ps after the target, in the scratch copy
+of the tree stage) moved their estimated means by 2 to 3 ps and left the
+spread at 90.8 ps, so it was not taken further. The tree stage itself
+already reads 90.8 ps at SS over the registers with the gated branches
+balanced (461.2 to 552.0 ps), against 59.9 ps after the tree stage of the
+run recorded under "Gate enables from registers" in runs/clock_tree.rst,
+on an earlier RTL and placement.
+
+The same probe timed ``7_route`` once on placement estimates of every
+net (clock wires at the M5 RC, as the tree stage does) and once on the
+extraction. The estimates reproduce the tree stage's figures (461.2 to
+552.0 ps), so the global-route repair did not change the tree. Clock
+wires at the M4 or M6 RC instead shift every group by about the same
+amount (spreads of 95.3 and 85.0 ps), while the extraction shifts the
+groups by -17 to +81 ps; no single wire RC at the tree stage would have
+foreseen it. Stage by stage on the path to ``u_bank0.read_bytes[0]``
+(estimate against extraction at SS): the leaf buffer
+``clkbuf_leaf_11_core_clk`` that drives the bank's gate stands about
+40 um away from both its driver and the gate, and the input of the gate
+arrives at 330.7 ps against 284.3 estimated; the gate (ICGx1) then takes
+97.9 ps against 78.8, and the bank's own tree adds the rest, for 605.4 ps
+at the register against 523.9.
+
+Walking up from that gate, as the repair's SRAM clock edit walks up from
+an SRAM's buffer, the output of ``delaybuf_75_core_clk`` (113 ps earlier
+than the leaf buffer's output, about 20 um from the gate) would put the
+bank's mean about 8 ps before the target on the extracted arrivals; that
+edit does not exist for gates yet. Even with every gate's mean at the
+target, the branches inside ``u_bank2`` and ``u_bank3`` would keep the
+spread above 80 ps, so the repair also needs an edit below the gates
+(late leaf buffers driven from higher up, early ones given delay). Both
+are to be tried as plan runs on ``7_route`` (``ECO_PLAN_ONLY``), which
+stop before placement and list each sink's arrival, before the repair is
+routed again.
+
+The repair as it stood then finished in the release run (3,668 s, 39.4 GB
+peak; detailed route 3,424, 211, 137, 8 and 0 markers), and its final
+report on the routed ``8_eco`` (``reports/8_eco_final.txt``) read setup
+-42.9 ps at SS, hold -1.9 ps at FF and -20.3 ps at SS; the touch-up's
+first report read the core_clk registers at SS from 479.6 to 602.0 ps
+(122.4 ps). The run was stopped in the touch-up, since nothing after it
+could mend that spread.
+
+Late gates driven from higher up
+--------------------------------
+
+The repair now has the edit for gates (``eco_promote_late_gates`` in
+``flow/eco_clock.tcl``): after the chain and delay-buffer edits, a
+top-level gate whose registers' mean is 15 ps or more after the target is
+driven from the buffer output higher up its chain that brings the mean
+nearest the target, among drivers within 40 um of the gate; a buffer left
+driving nothing is removed. A plan run on this route's ``7_route``
+(``ECO_PLAN_ONLY=1``, 3 threads, scratch build folder, 736 s, 3.4 GB)
+with the edit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - registers at SS (ps)
+     - spread (ps)
+   * - as routed
+     - 474.3 to 614.1
+     - 139.8
+   * - 41 new leaf buffers, 17 delay buffers removed
+     - 457.8 to 612.8
+     - 155.0
+   * - 9 late gates driven from higher up (3 buffers removed)
+     - 444.4 to 542.1
+     - 97.8
+   * - 8 delay buffers inserted, 13 SRAM clock buffers moved up
+     - 444.4 to 542.1
+     - 97.8
+   * - timing repair (355 cells added, 62 resized)
+     - setup +10.0 ps at SS, hold +8.0 ps at FF and +10.2 ps at SS
+     -
+
+The four banks moved 33 to 74 ps earlier, each expected within 10 ps of
+the target. These are the repair's own figures, with the changed nets
+estimated from the placement; the SRAM figures rest on the typical-only
+SRAM model and are estimates. Of the 10,944 registers, 22 arrive before
+460 ps and 10 after 540 ps; the earliest are ``u_bank3``'s pins that the
+leaf split gave buffers of their own (444.4 to 445.0 ps, the latest pins
+as routed), and the latest are other ``u_bank3`` registers (542.1 ps), so
+the spread left is inside ``u_bank3``. The repair with this edit has not
+been placed, routed or extracted yet.
