@@ -373,3 +373,12 @@ leaf split gave buffers of their own (444.4 to 445.0 ps, the latest pins
 as routed), and the latest are other ``u_bank3`` registers (542.1 ps), so
 the spread left is inside ``u_bank3``. The repair with this edit has not
 been placed, routed or extracted yet.
+
+A second plan run (same folder, 6 threads) added the same walk for leaf
+buffers after the gate edit: a leaf buffer whose registers' mean was
+25 ps or more after the target was driven from higher up, within 40 um.
+It moved 55 leaf buffers, most of them the two leaves of small gated
+trees (``clkbuf_1_*__52291_`` and the like, expected 20 to 23 ps late
+still) whose root buffer it then removed, and the estimated spread rose
+from 97.8 to 127.1 ps (425.9 to 553.0 ps). The run was stopped there and
+the edit was not kept; the spread inside ``u_bank3`` is still open.

@@ -6,7 +6,7 @@ Mesite-TLM is the statistics and link-health telemetry engine of one 64-link qua
 
 The picture shows the final database `11_vt` built from the RTL before the fixes of commits e0a304c and 9599827 (scripts of commit 09d103c, signed off): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band. The placed block is in [doc/img/mesite_tlm_placed.png](doc/img/mesite_tlm_placed.png).
 
-**Status: not signed off.** Two faults were found at the ports after sign-off and mended in the base RTL, so both revisions carry the fixes (runs/copy_and_epoch_fixes.rst). A `ts_epoch` pulse taken during a core reset kept the crossing busy past the release, so a pulse soon after the release was lost; the core side now acknowledges through the reset. A bank with two events in every three cycles and management reading its counters finished its copy late, so headers reached the port up to 959 cycles after the cut against 773 and ticks 1,800 cycles apart became overruns; management grants now count towards the overdue sweeper's forced grant, the sweeper counts a slot returned in the read stage as free and moves straight to the next uncopied entry. The bench has a failing case for each (runs `core_reset` and `overflow`), and `make bank_wait_check` bounds the traffic rule's waits with the new arbitration. Every database is therefore being built again from the changed RTL, and none of the new ones has been signed off. The recorded sign-off runs in runs/signoff.csv (SIGNOFF PASS at all three levels) and every figure in the tables below were made on the RTL before the fixes; the layout figures will change. The release run (`make signoff THREADS=12`) started again from commit 16c5b20 with an empty build folder and reached the detailed route; after the global-route repair it read setup -33.4 ps at SS on a new path through the sweeper's slot check (runs/copy_and_epoch_fixes.rst). After it, `make record` renews runs/signoff.csv for the new databases. Still open besides: the core_clk spread aim of 70 ps (73.7 ps at SS on the last `11_vt` built, against the 80 ps limit).
+**Status: not signed off.** Two faults were found at the ports after sign-off and mended in the base RTL, so both revisions carry the fixes (runs/copy_and_epoch_fixes.rst). A `ts_epoch` pulse taken during a core reset kept the crossing busy past the release, so a pulse soon after the release was lost; the core side now acknowledges through the reset. A bank with two events in every three cycles and management reading its counters finished its copy late, so headers reached the port up to 959 cycles after the cut against 773 and ticks 1,800 cycles apart became overruns; management grants now count towards the overdue sweeper's forced grant, the sweeper counts a slot returned in the read stage as free and moves straight to the next uncopied entry. The bench has a failing case for each (runs `core_reset` and `overflow`), and `make bank_wait_check` bounds the traffic rule's waits with the new arbitration. Every database is therefore being built again from the changed RTL, and none of the new ones has been signed off. The recorded sign-off runs in runs/signoff.csv (SIGNOFF PASS at all three levels) and every figure in the tables below were made on the RTL before the fixes; the layout figures will change. The release run (`make signoff THREADS=12`, started from commit 16c5b20 with an empty build folder) has routed the block (`7_route`: 0 router markers, setup -45.1 ps and hold -23.8 ps before the repair). Routed, the bank clock trees came 12 to 81 ps later than the tree stage estimated, and the post-route repair's clock edits could not balance them: its routed `8_eco` read a register spread of 122.4 ps at SS and setup -42.9 ps, so the run was stopped there. The repair now also drives late clock gates from higher up their buffer chains (commit 574e6ba); in a plan run on `7_route` that brought its estimated spread from 155.0 to 97.8 ps, with setup +10.0 ps and hold +8.0 ps after its repair, and the spread left sits inside bank 3's tree. The repair has to run again on `7_route` with these edits, followed by the rest of the chain, the sign-off runs and `make record` (runs/copy_and_epoch_fixes.rst). Still open besides: the core_clk spread aim of 70 ps (73.7 ps at SS on the last `11_vt` built, against the 80 ps limit).
 
 The chain to rev A's final database is synthesis, floorplan, scan stitching, placement, clock tree, global route and detailed route, then the post-route repair (`make eco`, which mends the clock tree on the routed block's extraction, repairs timing and routes only the changed nets, `8_eco`), the touch-up (`make touch`, `9_touch`), the leaf split (`make leaf`, `10_leaf`) and the threshold-voltage swaps (`make vt`, `11_vt`), whose cell layouts are the same on every routing layer, so the route and its extraction stay. ECO 1 is transplanted into `11_vt` and ECO 2 into ECO 1's database, and a last flavour stage on rev B (`make eco2_vt`, `9_vt`) swaps data-path cells only. `make signoff` is the release: all three levels to GDS, the command with `--release` on each, every level's own checks, and the hand-off.
 
