@@ -382,3 +382,10 @@ trees (``clkbuf_1_*__52291_`` and the like, expected 20 to 23 ps late
 still) whose root buffer it then removed, and the estimated spread rose
 from 97.8 to 127.1 ps (425.9 to 553.0 ps). The run was stopped there and
 the edit was not kept; the spread inside ``u_bank3`` is still open.
+
+A third plan run made the leaf edit stricter: a move was made only if
+it was expected to land within 10 ps of the target and left no buffer
+idle. It moved 17 leaf buffers, three of them in ``u_bank2`` and
+``u_bank3`` onto their trees' first net, and gave the same 127.1 ps
+(425.9 to 553.0 ps). So the loss comes from loading the banks' first
+nets, not from the small trees. That edit was not kept either.
