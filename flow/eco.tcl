@@ -8,6 +8,47 @@ source [file dirname [info script]]/eco_transplant.tcl
 read_db $build_dir/7_route.odb
 set block [ord::get_db_block]
 
+# NAMES
+# The global-route stage splits leaves with the same procedure as this stage, whose new buffers and nets are named
+# clock_split_N and clock_split_N_net from N = 0. Those of the global-route stage are renamed grt_clock_split_N and
+# grt_clock_split_N_net, in the database and in a copy of the routed extraction's name map, so that the names of
+# this stage's splits are free: with both under one name the database refused the first new net and the stage
+# stopped. Every extraction this stage reads is that copy.
+set renamed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^clock_split_[0-9]+$} $name]} continue
+  if {![$inst rename grt_$name]} {
+    error "$name could not be renamed"
+  }
+  lappend renamed $name
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![regexp {^clock_split_[0-9]+_net$} $name]} continue
+  if {![$net rename grt_$name]} {
+    error "$name could not be renamed"
+  }
+  lappend renamed $name
+}
+set routed_spef $build_dir/8_eco_routed.spef
+set in [open $build_dir/7_route.spef]
+set out [open $routed_spef w]
+set mapped 0
+while {[gets $in line] >= 0} {
+  if {[regexp {^(\*[0-9]+) (clock_split_[0-9]+(_net)?)$} $line -> index name] && $name in $renamed} {
+    set line "$index grt_$name"
+    incr mapped
+  }
+  puts $out $line
+}
+close $in
+close $out
+if {$mapped != [llength $renamed]} {
+  error "the extraction's name map holds $mapped of the [llength $renamed] renamed objects"
+}
+puts "renamed [llength $renamed] leaf buffers and nets of the global-route stage"
+
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4_ASAP7_75t_* */SDF* */ICG*}]
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
 
@@ -21,8 +62,8 @@ set hold_margin 8
 # this session left the router over a hundred thousand violations to clear on untouched nets. The constraints come
 # after the parasitics, so that the port budgets refer to the register nearest the extracted mean arrival.
 set_parasitic_layers
-read_spef -corner slow $build_dir/7_route.spef
-read_spef -corner fast $build_dir/7_route.spef
+read_spef -corner slow $routed_spef
+read_spef -corner fast $routed_spef
 set ::clock_tree_built 1
 read_flow_constraints
 
@@ -72,9 +113,9 @@ incr removed $skipped
 # edit touches is estimated again while the others keep their extracted values. A parent net keeps its
 # extraction, in which a new leaf buffer's input stands at the driver.
 proc eco_read_kept_extraction {names} {
-  global build_dir
+  global build_dir routed_spef
   set kept_spef $build_dir/8_eco_kept.spef
-  set in_spef [eco_spef_without $build_dir/7_route.spef $kept_spef $names]
+  set in_spef [eco_spef_without $routed_spef $kept_spef $names]
   set estimate [file rootname $kept_spef]_estimate.spef
   estimate_parasitics -placement -spef_file $estimate
   set existing [llength [lmap name [lsort -unique $names] {expr {[[ord::get_db_block] findNet $name] eq "NULL" ? [continue] : $name}}]]
