@@ -542,3 +542,35 @@ pass: 1,984 s, 15,909 markers, 33.2 GB, against 1,265 s, 16,445 markers
 and 33.3 GB for the first pass at 12 threads. The fewer threads do not
 lower the memory of that pass; whether they keep the stubborn-tiles
 passes under the machine's memory is not known yet.
+
+The route at 8 threads then ran to the end (``make signoff THREADS=12``
+at 84df615, going on from the same ``6_grt``): 10,302 s, peak 48.9 GB of
+resident memory on this 47 GB machine, which a 24 GB swap file set up on
+the machine (not part of the project) carried; about 1.6 GB of it was
+used. Its passes gave the same marker counts as the route at 12 threads,
+23,356, 3,123, 2,222, 73, 26, 25 and 25, and the seventh pass, the first
+of the stubborn-tiles passes, cleared the last 25 (0 markers; 0 antenna
+violations). The pass times were 31, 46, 32 and 25 min for the first
+four, under a minute for the next three and 27 min for the seventh,
+whose memory rose from about 35 to 47.8 GB as at 12 threads. The 15,909
+markers given above for the first pass at 8 threads was the count the
+router printed at 100% of that pass, before its closing count of 23,356.
+So the thread count changed neither the markers nor the memory of this
+route, only its time. The places of the 25 markers after the sixth pass
+(written this time) were single spots spread over the core: 7 metal
+spacings on M3, each between a signal wire and a VDD or VSS shape, 8
+shorts on M2 and M3 (four of them around one spot at x 60.9 um, y 115.7
+um), 9 end-of-line keep-outs on M2 at three spots, and one cut short on V2.
+
+The post-route repair then stopped at once (86 s): the global-route
+stage's leaf splits had taken the names ``clock_split_N`` and
+``clock_split_N_net``, the repair's own split of the same procedure
+begins again at N = 0, and the database refused its first new net
+("invalid command name NULL" on that net). The repair now renames the
+global-route stage's 49 split buffers and 49 nets ``grt_clock_split_N``,
+in the database and in a copy of the routed extraction's name map that
+all its extraction reads use (932ec71). With that, on this route: as
+routed, before any repair, setup -13.2 ps at SS and hold -7.6 ps at FF
+(TNS -90.9 and -56.6 ps), and the core_clk spread at SS on the
+extraction 77.1 ps (459.1 to 536.1 ps, macros 468.0 to 524.1 ps),
+against 122.4 ps after the repair on the route of the earlier tree.
