@@ -173,8 +173,9 @@ proc eco_read_with_inserted {} {
 
 # The SRAM clock buffers move last, since the inserted delay buffers shift their gates, and the parasitics are
 # estimated and read again around that edit. The nets of the inserted buffers keep their estimate. A net that loses
-# an SRAM clock buffer is estimated too: its extraction still names the buffer's pin, and read so, on the first route of the
-# balanced tree, the spread went from 78.1 to 160.2 ps and the earliest register from 460.2 to 401.9 ps. The net that gains the buffer keeps its extraction, as a split leaf's parent does.
+# an SRAM clock buffer is estimated too: its extraction still names the buffer's pin, and read so, on the first
+# route of the balanced tree, the spread went from 78.1 to 160.2 ps and the earliest register from 460.2 to
+# 401.9 ps. The net that gains the buffer keeps its extraction, as a split leaf's parent does.
 lassign [eco_promote_late_macros 10.0] promoted macro_nets
 foreach {old_net new_net} $macro_nets {
   lappend dropped $old_net
