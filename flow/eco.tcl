@@ -151,11 +151,14 @@ report_clock_spread "after $gates_promoted late gates driven from higher up"
 set inserted [eco_lengthen_early_gates BUFx4_ASAP7_75t_L 25.0]
 report_clock_spread "after $inserted delay buffers inserted"
 
-# The nets of the inserted delay buffers, which keep their placement estimate when the extraction is read again.
+# The nets of the delay buffers inserted by this stage, which keep their placement estimate when the extraction is
+# read again. Those that the global-route stage inserted, under the same prefix, are in the snapshot and keep their
+# extraction: estimated from the placement, their routed lag was lost, and on the first route of the balanced tree
+# 787 registers of u_bank0 then read 58 ps early and the spread 160.2 ps against 78.1 ps.
 proc eco_inserted_nets {} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clock_delay_eco_* [$inst getName]]} continue
+    if {![string match clock_delay_eco_* [$inst getName]] || [dict exists $::snapshot [$inst getName]]} continue
     foreach term [$inst getITerms] {
       if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
         lappend nets [[$term getNet] getName]
@@ -173,9 +176,8 @@ proc eco_read_with_inserted {} {
 
 # The SRAM clock buffers move last, since the inserted delay buffers shift their gates, and the parasitics are
 # estimated and read again around that edit. The nets of the inserted buffers keep their estimate. A net that loses
-# an SRAM clock buffer is estimated too: its extraction still names the buffer's pin, and read so, on the first
-# route of the balanced tree, the spread went from 78.1 to 160.2 ps and the earliest register from 460.2 to
-# 401.9 ps. The net that gains the buffer keeps its extraction, as a split leaf's parent does.
+# an SRAM clock buffer is estimated too, since its extraction still names the buffer's pin (STA-1651). The net that
+# gains the buffer keeps its extraction, as a split leaf's parent does.
 lassign [eco_promote_late_macros 10.0] promoted macro_nets
 foreach {old_net new_net} $macro_nets {
   lappend dropped $old_net
