@@ -139,52 +139,11 @@ if {[eco_read_kept_extraction $dropped] != [llength $dropped]} {
   error "the extraction lacks some of the nets [join $dropped {, }]"
 }
 report_clock_spread "after $split new leaf buffers and $removed delay buffers removed"
-# A top-level gate 15 ps or more after the target is driven from a buffer output within 40 um higher up its chain.
-lassign [eco_promote_late_gates 15.0 40.0] gates_promoted gate_nets
-if {$gates_promoted} {
-  set dropped [lsort -unique [concat $dropped $gate_nets]]
-  if {[eco_read_kept_extraction $dropped] != [llength $dropped]} {
-    error "the extraction lacks some of the nets [join $dropped {, }]"
-  }
-}
-report_clock_spread "after $gates_promoted late gates driven from higher up"
-set inserted [eco_lengthen_early_gates BUFx4_ASAP7_75t_L 25.0]
-report_clock_spread "after $inserted delay buffers inserted"
-
-# The nets of the delay buffers inserted by this stage, which keep their placement estimate when the extraction is
-# read again. Those that the global-route stage inserted, under the same prefix, are in the snapshot and keep their
-# extraction: estimated from the placement, their routed lag was lost, and on the first route of the balanced tree
-# 787 registers of u_bank0 then read 58 ps early and the spread 160.2 ps against 78.1 ps.
-proc eco_inserted_nets {} {
-  set nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clock_delay_eco_* [$inst getName]] || [dict exists $::snapshot [$inst getName]]} continue
-    foreach term [$inst getITerms] {
-      if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
-        lappend nets [[$term getNet] getName]
-      }
-    }
-  }
-  return $nets
-}
-proc eco_read_with_inserted {} {
-  eco_read_kept_extraction [lsort -unique [concat $::dropped [eco_inserted_nets]]]
-}
-# The global-route stage also delays early leaves and lone registers. Here, on the extraction with the changed nets
-# estimated, that edit moved the latest registers later (a plan run on the first route of the changed RTL: 97.8 to
-# 98.9 ps, latest 542.1 to 576.1 ps), so the repair leaves it out.
-
-# The SRAM clock buffers move last, since the inserted delay buffers shift their gates, and the parasitics are
-# estimated and read again around that edit. The nets of the inserted buffers keep their estimate. A net that loses
-# an SRAM clock buffer is estimated too, since its extraction still names the buffer's pin (STA-1651). The net that
-# gains the buffer keeps its extraction, as a split leaf's parent does.
-lassign [eco_promote_late_macros 10.0] promoted macro_nets
-foreach {old_net new_net} $macro_nets {
-  lappend dropped $old_net
-}
-set dropped [lsort -unique $dropped]
-eco_read_with_inserted
-report_clock_spread "after $promoted SRAM clock buffers moved up"
+# The gates' trunks and the SRAM clock buffers are balanced by the global-route stage, on global routes that already
+# show the routed lag. Here an edit of a trunk net is timed on its placement estimate, which loses that lag: on the
+# first route of the balanced tree (as routed 77.1 ps at SS), the 29 delay buffers that lengthened early gates and
+# two SRAM clock buffers moved up the chain gave 160.2 ps, with 787 registers of u_bank0 58 ps early, and the timing
+# repair ran on that view. The stage therefore edits only leaves and delay chains.
 report_slack "clock mended, before repair"
 
 # REPAIR

@@ -76,10 +76,10 @@ This is what CI runs (through `.ci/run`). It runs `signoff run --only lock,desig
 | `make scan` | global placement and scan stitching |
 | `make place` | timing-driven placement and repair, placed picture, floorplan check |
 | `make cts` | clock trees, balancing of gated branches, setup and hold repair |
-| `make grt` | global route, repair with global-route parasitics, fill |
+| `make grt` | global route; clock leaves split, gated branches, delay chains, early leaves and SRAM clock pins balanced on the global routes; repair with global-route parasitics, fill |
 | `make route` | detailed route, routed database, DEF and netlist, routed picture |
 | `make final` | extraction with the platform's rules and via resistances, and the final timing report |
-| `make eco` | on the routed database with the final stage's extraction of it: clock leaves split, gated branches and SRAM clock pins rebalanced, then setup, hold and slew repaired, timing the changed nets on their placement estimate and the rest on the extraction; the changed cells are legalized and only their nets, the clock edits' nets and kept wires ending on a pin on a gcell line are routed again, with the clock spacing rule lifted from the nets that keep their wires (`flow/eco.tcl`, writes `8_eco`); then touched up (`make touch`) |
+| `make eco` | on the routed database with the final stage's extraction of it: clock leaves over the slew target split and late delay chains shortened, then setup, hold and slew repaired, timing the changed nets on their placement estimate and the rest on the extraction; the changed cells are legalized and only their nets, the clock edits' nets and kept wires ending on a pin on a gcell line are routed again, with the clock spacing rule lifted from the nets that keep their wires (`flow/eco.tcl`, writes `8_eco`); then touched up (`make touch`) |
 | `make touch` | on the repaired, fully routed database (`8_eco`) with its extraction: leaf buffers with clock pins over 60 ps at SS moved among their registers, then slew, setup and hold repaired (hold keeping the setup margin), only the changed nets routed again, with the clock spacing rule lifted from the nets that keep their wires (`flow/eco_touch.tcl`, writes `9_touch`) |
 | `make leaf` | on `9_touch` with its extraction: a register clock pin over 66 ps at SS gets a leaf buffer of its own on the same parent net, and the split leaf's nets are routed again incrementally, with the clock spacing rule lifted from the nets that keep their wires (`flow/eco_leaf.tcl`, writes `10_leaf`) |
 | `make vt` | on `10_leaf` with its extraction: cells change threshold-voltage flavour only (same layout on every routing layer, no route): slow clock nets get faster drivers, the clock tree is balanced, then setup and hold are mended (`flow/eco_vt.tcl`, writes `11_vt`, the final database) |
