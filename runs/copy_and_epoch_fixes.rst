@@ -574,3 +574,63 @@ routed, before any repair, setup -13.2 ps at SS and hold -7.6 ps at FF
 (TNS -90.9 and -56.6 ps), and the core_clk spread at SS on the
 extraction 77.1 ps (459.1 to 536.1 ps, macros 468.0 to 524.1 ps),
 against 122.4 ps after the repair on the route of the earlier tree.
+
+The restarted repair (e1de0c7) gave the same 160.2 ps, without the
+STA-1651 warnings. A scratch run of the stage up to the SRAM clock edit
+(its script cut after that edit, with a list of the earliest and latest
+clock pins added; 7_route linked into a scratch folder) showed 787
+registers of u_bank0 and 56 of u_bank2 under 450 ps (the earliest 401.9
+ps) and the latest pins the two ``ts_clk`` request synchronizer stages at
+562.1 ps. Two causes were then found in the repair's script. It estimated
+from the placement the nets of every ``clock_delay_eco_`` buffer, those
+that the global-route stage had inserted as well, so these lost their
+routed lag (0fdbaa4 keeps their extraction; the restarted stage then read
+401.9 to 536.1 ps, 134.3 ps). And the trunk nets that its own edits
+change, the gates' outputs that it lengthens with delay buffers and the
+nets that lose or gain an SRAM clock buffer, are timed on their placement
+estimate too, which loses the routed lag that the global-route probe
+measured: u_bank0's gate was 24 ps early on the extraction and got one
+delay buffer of about 25 ps, yet its registers then read 58 ps early.
+Since the global-route stage now balances the gates' trunks and the SRAM
+clock pins on global routes, the post-route repair edits only leaves and
+delay chains (45c1f68): on this route one leaf was split and no chain
+shortened, the spread stayed at 77.1 ps, and before its timing repair
+setup read -13.2 ps at SS and hold -13.4 ps at FF (TNS -95.4 and -133.9
+ps); on its view after the repair, setup +10.1 ps and hold +2.7 ps (FF)
+and +16.5 ps (SS).
+
+Rest of rev A's chain (same release run, 45c1f68; times from the logs'
+``elapsed`` lines; figures from each stage's report and from the flow's
+final report on its own extraction, func mode; estimates, since the SRAM
+model is typical-only):
+
+- ``8_eco`` (2,156 s, 38.1 GB): 360 cells added, 48 resized, 859 nets
+  routed again, 0 router markers after five passes. Final report: setup
+  +2.7 ps at SS, hold +7.9 ps at FF and +16.6 ps at SS.
+- ``9_touch`` (2,130 s, 37.7 GB): no leaf buffer moved (spread 76.1 ps at
+  SS on ``8_eco``: 461.4 to 537.6 ps), 141 cells added, 83 resized, 511
+  nets routed again, 0 markers; 88 register clock pins over 60 ps at SS.
+  Final report: setup +9.1 ps at SS, hold +4.4 ps at FF and +14.6 ps at
+  SS.
+- ``10_leaf`` (79 s): no register clock pin over 66 ps at SS, nothing
+  split.
+- ``11_vt`` (417 s): 22 slow clock nets got faster drivers (among them
+  the ICGs of u_bank0, u_bank2 and u_bank3, whose gated nets read 217.7,
+  150.0 and 137.1 ps of slew at SS), which spread the core_clk sinks over
+  97.5 ps at SS; 14 tree swaps then gave 69.9 ps at SS (440.0 to 509.9
+  ps) and 69.8 ps at FF, with the port registers at most 40.5 ps from the
+  mean arrival at SS. 59 cells changed flavour in all. On the stage's own
+  view, the flow constraints with the scan enable free, setup ends at
+  -18.0 ps at SS on ten ICG test-enable (SE) pins and hold at -0.4 ps at
+  FF on two scan-enable pins of ``u_export.epoch_count``; neither kind of
+  path is timed in sign-off's func mode (scan enable held at 0), and
+  shift mode runs at 10 ns. The final report on ``11_vt``: setup +9.1 ps
+  at SS, +202.1 ps at FF; hold +5.0 ps at FF and +4.3 ps at SS; 0 TNS.
+  The README pictures were made from this ``11_vt`` and this run's
+  ``4_place`` by the commands of ``make picture``, run by hand because
+  the release run was using the build folder.
+
+ECO 1's layout started on this ``11_vt`` at about 02:39 UTC. A trial
+``signoff run --only timing -j 4`` on ``11_vt`` (own --out in a scratch
+folder) was started beside it; neither had ended when this record was
+written.

@@ -4,17 +4,17 @@ Mesite-TLM is the statistics and link-health telemetry engine of one 64-link qua
 
 ![Routed layout](doc/img/mesite_tlm_routed.png)
 
-The picture shows the final database `11_vt` built from the RTL before the fixes of commits e0a304c and 9599827 (scripts of commit 09d103c, signed off): link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band. The placed block is in [doc/img/mesite_tlm_placed.png](doc/img/mesite_tlm_placed.png).
+The picture shows the final database `11_vt` built from the changed RTL by the release run at commit 45c1f68, not yet signed off: link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band. The placed block is in [doc/img/mesite_tlm_placed.png](doc/img/mesite_tlm_placed.png).
 
-**Status: not signed off.** Two faults were found at the ports after sign-off and mended in the base RTL, so both revisions carry the fixes (runs/copy_and_epoch_fixes.rst). A `ts_epoch` pulse taken during a core reset kept the crossing busy past the release, so a pulse soon after the release was lost; the core side now acknowledges through the reset. A bank with two events in every three cycles and management reading its counters finished its copy late, so headers reached the port up to 959 cycles after the cut against 773 and ticks 1,800 cycles apart became overruns; management grants now count towards the overdue sweeper's forced grant, the sweeper counts a slot returned in the read stage as free and moves straight to the next uncopied entry. The bench has a failing case for each (runs `core_reset` and `overflow`), and `make bank_wait_check` bounds the traffic rule's waits with the new arbitration. Every database is therefore being built again from the changed RTL, and none of the new ones has been signed off. The recorded sign-off runs in runs/signoff.csv (SIGNOFF PASS at all three levels) and every figure in the tables below were made on the RTL before the fixes; the layout figures will change. The first route of the changed RTL (`7_route`: 0 router markers, setup -45.1 ps and hold -23.8 ps before the repair) showed the bank clock trees 12 to 81 ps later than the tree stage had estimated, and the post-route repair could not balance them (its routed `8_eco` read a register spread of 122.4 ps at SS). The global routes already show that lag, so the global-route stage now balances the tree on them before its timing repair (commit fcc820c): on the release run's global routes the core_clk spread at SS went from 166.7 to 68.6 ps, and after the repair setup read -1.4 ps and hold +5.3 ps, against -33.4 and -26.7 ps before (estimates, since the SRAM model is typical-only). The release run (`make signoff THREADS=12`, restarted from an empty build folder at dae964c and continued at b693506 from the tree stage's database) routed that database at 12 threads until the router was killed for memory in its seventh pass, with 25 markers left on M2 and M3; detailed routes now run at 8 threads and write their markers after every pass. The route, the repair, the rest of the chain, the sign-off runs and `make record` are still to run (runs/copy_and_epoch_fixes.rst). Still open besides: the core_clk spread aim of 70 ps (73.7 ps at SS on the last `11_vt` built, against the 80 ps limit).
+**Status: not signed off.** Two faults were found at the ports after sign-off and mended in the base RTL, so both revisions carry the fixes (runs/copy_and_epoch_fixes.rst). A `ts_epoch` pulse taken during a core reset kept the crossing busy past the release, so a pulse soon after the release was lost; the core side now acknowledges through the reset. A bank with two events in every three cycles and management reading its counters finished its copy late, so headers reached the port up to 959 cycles after the cut against 773 and ticks 1,800 cycles apart became overruns; management grants now count towards the overdue sweeper's forced grant, the sweeper counts a slot returned in the read stage as free and moves straight to the next uncopied entry. The bench has a failing case for each (runs `core_reset` and `overflow`), and `make bank_wait_check` bounds the traffic rule's waits with the new arbitration. Every database is therefore being built again from the changed RTL, and none of the new ones has been signed off. The recorded sign-off runs in runs/signoff.csv (SIGNOFF PASS at all three levels) and every figure in the tables below were made on the RTL before the fixes; the layout figures will change. The release run (`make signoff THREADS=12`, at commit 45c1f68 for its last stages) has built rev A's chain of the changed RTL to its final database `11_vt`: the global-route stage balances the clock tree on the global routes (commit fcc820c), the route ended with 0 markers, and the post-route repair now edits only clock leaves and delay chains. On `11_vt` the flow's final report (own extraction, func mode) reads setup +9.1 ps at SS and hold +5.0 ps at FF and +4.3 ps at SS, and the threshold-voltage stage reads a core_clk spread of 69.9 ps at SS with the port registers at most 40.5 ps from the mean arrival (estimates, since the SRAM model is typical-only; runs/copy_and_epoch_fixes.rst). The two ECO layouts, the three sign-off runs with `--release`, the level checks, the hand-off and `make record` are still to run on it. Still open besides: the core_clk spread aim of 70 ps, which sign-off has not yet measured on the new `11_vt`.
 
-The chain to rev A's final database is synthesis, floorplan, scan stitching, placement, clock tree, global route and detailed route, then the post-route repair (`make eco`, which mends the clock tree on the routed block's extraction, repairs timing and routes only the changed nets, `8_eco`), the touch-up (`make touch`, `9_touch`), the leaf split (`make leaf`, `10_leaf`) and the threshold-voltage swaps (`make vt`, `11_vt`), whose cell layouts are the same on every routing layer, so the route and its extraction stay. ECO 1 is transplanted into `11_vt` and ECO 2 into ECO 1's database, and a last flavour stage on rev B (`make eco2_vt`, `9_vt`) swaps data-path cells only. `make signoff` is the release: all three levels to GDS, the command with `--release` on each, every level's own checks, and the hand-off.
+The chain to rev A's final database is synthesis, floorplan, scan stitching, placement, clock tree, global route and detailed route, then the post-route repair (`make eco`, which splits slow clock leaves and trims delay chains on the routed block's extraction, repairs timing and routes only the changed nets, `8_eco`), the touch-up (`make touch`, `9_touch`), the leaf split (`make leaf`, `10_leaf`) and the threshold-voltage swaps (`make vt`, `11_vt`), whose cell layouts are the same on every routing layer, so the route and its extraction stay. ECO 1 is transplanted into `11_vt` and ECO 2 into ECO 1's database, and a last flavour stage on rev B (`make eco2_vt`, `9_vt`) swaps data-path cells only. `make signoff` is the release: all three levels to GDS, the command with `--release` on each, every level's own checks, and the hand-off.
 
 **RTL freeze.** The RTL was frozen at commit 89e8412 and changed at commits e0a304c and 9599827 to mend the two faults above, for the reasons given in their commit messages and in runs/copy_and_epoch_fixes.rst. Any further RTL change needs a reason from a report, a review or a failing test, written in its commit message and in runs/.
 
 ## Targets and measured results
 
-Every figure in this section was measured on the databases built from the RTL before commit e0a304c; none has been measured on the changed RTL yet.
+Every figure in this section was measured on the databases built from the RTL before commit e0a304c; sign-off has measured none on the changed RTL yet (the flow's own figures for it are in the status above).
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
@@ -113,7 +113,7 @@ The project's own checks, which `make signoff` runs after the command, each with
 
 The functional SDC sets no slew limit on clock paths, so no clock slew script is needed. The design is flat, so sign-off's timing is the flat timing.
 
-The layout stages run at pinned thread counts (8 up to global route, for `make vt` and for every stage with a detailed route, the ECO layouts included), since placement and routing may depend on the count; the signed-off databases of the first RTL were routed at 12 threads, and a detailed route at 12 threads peaked at about 41 GB and once at 49.0 GB, over this machine's 47 GB (runs/copy_and_epoch_fixes.rst). `THREADS` (default 4) sets the count of everything else: extraction, the `signoff` command of `make record`, and the checks; `make signoff` runs at most `LEVEL_SIGNOFF_RUNS` (default 2) levels' release runs at once, since one run of the command holds up to 14 GB, each with `LEVEL_SIGNOFF_JOBS` (default 4) threads, beside the three levels' own checks at `LEVEL_CHECK_JOBS` (default 2) each. Each stage reruns only when the content of its inputs changes, so a `make signoff` that stops goes on from the last finished stage. `build/` is best made a link to a folder outside the checkout.
+The layout stages run at pinned thread counts (8 up to global route, for `make vt` and for every stage with a detailed route, the ECO layouts included), since placement and routing may depend on the count; the signed-off databases of the first RTL were routed at 12 threads, and a detailed route at 12 threads peaked at about 41 GB and once at 49.0 GB, over this machine's 47 GB. The route of the changed RTL at 8 threads gave the same markers pass by pass and peaked at 48.9 GB as well, so `make route` needs about 49 GB of memory; on this 47 GB machine a swap file outside the project carried it (runs/copy_and_epoch_fixes.rst). `THREADS` (default 4) sets the count of everything else: extraction, the `signoff` command of `make record`, and the checks; `make signoff` runs at most `LEVEL_SIGNOFF_RUNS` (default 2) levels' release runs at once, since one run of the command holds up to 14 GB, each with `LEVEL_SIGNOFF_JOBS` (default 4) threads, beside the three levels' own checks at `LEVEL_CHECK_JOBS` (default 2) each. Each stage reruns only when the content of its inputs changes, so a `make signoff` that stops goes on from the last finished stage. `build/` is best made a link to a folder outside the checkout.
 
 ## Repository
 
