@@ -630,7 +630,14 @@ model is typical-only):
   ``4_place`` by the commands of ``make picture``, run by hand because
   the release run was using the build folder.
 
-ECO 1's layout started on this ``11_vt`` at about 02:39 UTC. A trial
-``signoff run --only timing -j 4`` on ``11_vt`` (own --out in a scratch
-folder) was started beside it; neither had ended when this record was
-written.
+ECO 1's layout started on this ``11_vt`` at about 02:39 UTC and had not
+ended when this record was written. Beside it, a trial, not a sign-off:
+``signoff run signoff/mesite_tlm.toml -D final=build/mesite_tlm/11_vt
+--only timing -j 4`` (own --out in a scratch folder, 909 s) passed
+electrical 13/13, parasitics 3/3, slack 45/45, corners 11/11,
+constrained 19/19, clocks 16/16, exceptions 3/3 and sdc 21/21, with the
+figures setup +9.1 ps at SS (+137.0 ps at TT, +200.3 ps at FF), hold
++4.3 ps at SS (+8.6 ps at TT, +5.0 ps at FF), shift setup +4.59 ns at
+SS, clock skew 69.9 ps, port skew 36.2 ps and clock slew 41.1 ps at TT
+(estimates where paths touch the SRAMs). Its verdict was SIGNOFF PARTIAL,
+since the other groups were not run.

@@ -6,7 +6,7 @@ Mesite-TLM is the statistics and link-health telemetry engine of one 64-link qua
 
 The picture shows the final database `11_vt` built from the changed RTL by the release run at commit 45c1f68, not yet signed off: link-status macros along the north edge, the four banks' byte and packet macros in the middle band, snapshot stores and histogram macros in the south band. The placed block is in [doc/img/mesite_tlm_placed.png](doc/img/mesite_tlm_placed.png).
 
-**Status: not signed off.** Two faults were found at the ports after sign-off and mended in the base RTL, so both revisions carry the fixes (runs/copy_and_epoch_fixes.rst). A `ts_epoch` pulse taken during a core reset kept the crossing busy past the release, so a pulse soon after the release was lost; the core side now acknowledges through the reset. A bank with two events in every three cycles and management reading its counters finished its copy late, so headers reached the port up to 959 cycles after the cut against 773 and ticks 1,800 cycles apart became overruns; management grants now count towards the overdue sweeper's forced grant, the sweeper counts a slot returned in the read stage as free and moves straight to the next uncopied entry. The bench has a failing case for each (runs `core_reset` and `overflow`), and `make bank_wait_check` bounds the traffic rule's waits with the new arbitration. Every database is therefore being built again from the changed RTL, and none of the new ones has been signed off. The recorded sign-off runs in runs/signoff.csv (SIGNOFF PASS at all three levels) and every figure in the tables below were made on the RTL before the fixes; the layout figures will change. The release run (`make signoff THREADS=12`, at commit 45c1f68 for its last stages) has built rev A's chain of the changed RTL to its final database `11_vt`: the global-route stage balances the clock tree on the global routes (commit fcc820c), the route ended with 0 markers, and the post-route repair now edits only clock leaves and delay chains. On `11_vt` the flow's final report (own extraction, func mode) reads setup +9.1 ps at SS and hold +5.0 ps at FF and +4.3 ps at SS, and the threshold-voltage stage reads a core_clk spread of 69.9 ps at SS with the port registers at most 40.5 ps from the mean arrival (estimates, since the SRAM model is typical-only; runs/copy_and_epoch_fixes.rst). The two ECO layouts, the three sign-off runs with `--release`, the level checks, the hand-off and `make record` are still to run on it. Still open besides: the core_clk spread aim of 70 ps, which sign-off has not yet measured on the new `11_vt`.
+**Status: not signed off.** Two faults were found at the ports after sign-off and mended in the base RTL, so both revisions carry the fixes (runs/copy_and_epoch_fixes.rst). A `ts_epoch` pulse taken during a core reset kept the crossing busy past the release, so a pulse soon after the release was lost; the core side now acknowledges through the reset. A bank with two events in every three cycles and management reading its counters finished its copy late, so headers reached the port up to 959 cycles after the cut against 773 and ticks 1,800 cycles apart became overruns; management grants now count towards the overdue sweeper's forced grant, the sweeper counts a slot returned in the read stage as free and moves straight to the next uncopied entry. The bench has a failing case for each (runs `core_reset` and `overflow`), and `make bank_wait_check` bounds the traffic rule's waits with the new arbitration. Every database is therefore being built again from the changed RTL, and none of the new ones has been signed off. The recorded sign-off runs in runs/signoff.csv (SIGNOFF PASS at all three levels) and every figure in the tables below were made on the RTL before the fixes; the layout figures will change. The release run (`make signoff THREADS=12`, at commit 45c1f68 for its last stages) has built rev A's chain of the changed RTL to its final database `11_vt`: the global-route stage balances the clock tree on the global routes (commit fcc820c), the route ended with 0 markers, and the post-route repair now edits only clock leaves and delay chains. On `11_vt` the flow's final report (own extraction, func mode) reads setup +9.1 ps at SS and hold +5.0 ps at FF and +4.3 ps at SS, and the threshold-voltage stage reads a core_clk spread of 69.9 ps at SS with the port registers at most 40.5 ps from the mean arrival (estimates, since the SRAM model is typical-only; runs/copy_and_epoch_fixes.rst). A trial of the command's timing group alone on that `11_vt` (not a sign-off) passed its eight checks with setup +9.1 ps and hold +4.3 ps at SS, a clock skew of 69.9 ps, a port skew of 36.2 ps and a clock slew of 41.1 ps at TT. The two ECO layouts, the three sign-off runs with `--release`, the level checks, the hand-off and `make record` are still to run on it. Still open besides: the core_clk spread aim of 70 ps, met in that trial by 0.1 ps but not yet by a sign-off run.
 
 The chain to rev A's final database is synthesis, floorplan, scan stitching, placement, clock tree, global route and detailed route, then the post-route repair (`make eco`, which splits slow clock leaves and trims delay chains on the routed block's extraction, repairs timing and routes only the changed nets, `8_eco`), the touch-up (`make touch`, `9_touch`), the leaf split (`make leaf`, `10_leaf`) and the threshold-voltage swaps (`make vt`, `11_vt`), whose cell layouts are the same on every routing layer, so the route and its extraction stay. ECO 1 is transplanted into `11_vt` and ECO 2 into ECO 1's database, and a last flavour stage on rev B (`make eco2_vt`, `9_vt`) swaps data-path cells only. `make signoff` is the release: all three levels to GDS, the command with `--release` on each, every level's own checks, and the hand-off.
 
