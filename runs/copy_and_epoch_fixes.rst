@@ -593,7 +593,8 @@ measured: u_bank0's gate was 24 ps early on the extraction and got one
 delay buffer of about 25 ps, yet its registers then read 58 ps early.
 Since the global-route stage now balances the gates' trunks and the SRAM
 clock pins on global routes, the post-route repair edits only leaves and
-delay chains (45c1f68): on this route one leaf was split and no chain
+delay chains (45c1f68, which takes out with those edits the code of
+e1de0c7 and 0fdbaa4): on this route one leaf was split and no chain
 shortened, the spread stayed at 77.1 ps, and before its timing repair
 setup read -13.2 ps at SS and hold -13.4 ps at FF (TNS -95.4 and -133.9
 ps); on its view after the repair, setup +10.1 ps and hold +2.7 ps (FF)
